@@ -1,0 +1,762 @@
+# -----------------------------------------------------------------------------
+# gen_cases.py    Program generator and test case writer
+# -----------------------------------------------------------------------------
+"""Program generator and writer of tests/cases/<NAME>/.
+
+``python3 model/gen_cases.py`` rewrites every case, byte for byte the same on
+every run. ``python3 model/gen_cases.py --list`` prints the case figures only.
+The generator orders rows, assigns them to lanes and slots, lays out the
+column tables, and schedules an interleaved two-bank program.
+"""
+
+import heapq
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import engine  # noqa: E402
+import fp64  # noqa: E402
+from engine import (DRAIN, END, GATHER, N_LANE, PIVOT, PIVOT_LIMIT,  # noqa: E402
+                    ROWS_LANE, ENTRIES_LANE, SCALE, UPDATE, Case)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# -----------------------------------------------------------------------------
+# Symbolic factorization
+# -----------------------------------------------------------------------------
+
+def symbolic(order, columns):
+    """U and L row lists per column, fill included, diagonal always stored."""
+    upper = [None] * order
+    lower = [None] * order
+    for column in range(order):
+        rows = set(columns[column])
+        rows.add(column)
+        heap = sorted(row for row in rows if row < column)
+        seen = set(heap)
+        while heap:
+            k = heapq.heappop(heap)
+            for row in lower[k]:
+                if row not in rows:
+                    rows.add(row)
+                    if row < column and row not in seen:
+                        heapq.heappush(heap, row)
+                        seen.add(row)
+        upper[column] = sorted(row for row in rows if row <= column)
+        lower[column] = sorted(row for row in rows if row > column)
+    return upper, lower
+
+
+def columns_of(order, entries):
+    columns = [set() for _ in range(order)]
+    for row, column in entries:
+        columns[column].add(row)
+    return columns
+
+
+def chained_share(upper):
+    order = len(upper)
+    return sum(1 for column in range(1, order) if column - 1 in upper[column]) / (order - 1)
+
+
+def multiply_subtracts(upper, lower):
+    updates = sum(len(lower[k]) for column in upper for k in column[:-1])
+    return updates + sum(len(rows) for rows in lower)
+
+
+# -----------------------------------------------------------------------------
+# Orderings
+# -----------------------------------------------------------------------------
+
+def minimum_degree(nodes, adjacency):
+    """Exact minimum degree on the elimination graph, ties by node."""
+    graph = {node: set(adjacency[node]) for node in nodes}
+    alive = set(nodes)
+    order = []
+    while alive:
+        node = min(alive, key=lambda item: (len(graph[item]), item))
+        order.append(node)
+        alive.remove(node)
+        neighbours = graph.pop(node)
+        for other in neighbours:
+            graph[other] |= neighbours
+            graph[other].discard(other)
+            graph[other].discard(node)
+    return order
+
+
+# -----------------------------------------------------------------------------
+# Matrices
+# -----------------------------------------------------------------------------
+
+def rc_mesh(width, height, sources, rng):
+    """MNA matrix of an RC mesh with grounded voltage sources, MD order.
+
+    A source's branch row has a zero diagonal, so it is placed right after
+    its node, where the pivot becomes -1/u(node) and stays nonzero.
+    """
+    nodes = [(x, y) for y in range(height) for x in range(width)]
+    adjacency = {node: set() for node in nodes}
+    for x, y in nodes:
+        for other in ((x + 1, y), (x, y + 1)):
+            if other in adjacency:
+                adjacency[(x, y)].add(other)
+                adjacency[other].add((x, y))
+
+    sequence = []
+    for node in minimum_degree(nodes, adjacency):
+        sequence.append(("node", node))
+        if node in sources:
+            sequence.append(("branch", node))
+    index = {item: position for position, item in enumerate(sequence)}
+
+    # Stamps
+    matrix = {}
+    diagonal = {node: rng.uniform(0.02, 0.2) for node in nodes}
+    for node in nodes:
+        for other in adjacency[node]:
+            if node < other:
+                conductance = rng.uniform(0.5, 2.0)
+                i, j = index[("node", node)], index[("node", other)]
+                matrix[(i, j)] = -conductance
+                matrix[(j, i)] = -conductance
+                diagonal[node] += conductance
+                diagonal[other] += conductance
+    for node in nodes:
+        i = index[("node", node)]
+        matrix[(i, i)] = diagonal[node]
+        if node in sources:
+            branch = index[("branch", node)]
+            matrix[(i, branch)] = 1.0
+            matrix[(branch, i)] = 1.0
+    return len(sequence), matrix
+
+
+def banded(order, half_band, rng):
+    matrix = {}
+    for i in range(order):
+        total = 0.0
+        for j in range(max(0, i - half_band), min(order, i + half_band + 1)):
+            if i != j:
+                matrix[(i, j)] = rng.uniform(-1.0, 1.0)
+                total += abs(matrix[(i, j)])
+        matrix[(i, i)] = (total + rng.uniform(0.5, 1.5)) * rng.choice([-1.0, 1.0])
+    return matrix
+
+
+def dominant(order, entries, rng, sign=True):
+    """Random values on a pattern, with a dominant diagonal."""
+    matrix = {}
+    totals = [0.0] * order
+    for row, column in sorted(entries):
+        if row != column:
+            matrix[(row, column)] = rng.uniform(-1.0, 1.0)
+            totals[row] += abs(matrix[(row, column)])
+    for row in range(order):
+        value = totals[row] + rng.uniform(0.5, 1.5)
+        matrix[(row, row)] = -value if sign and rng.random() < 0.5 else value
+    return matrix
+
+
+def to_bits(matrix):
+    return {key: fp64.bits(value) for key, value in matrix.items()}
+
+
+# -----------------------------------------------------------------------------
+# Row map
+# -----------------------------------------------------------------------------
+
+def row_counts(upper, lower):
+    counts = [0] * len(upper)
+    for rows in upper:
+        for row in rows:
+            counts[row] += 1
+    for rows in lower:
+        for row in rows:
+            counts[row] += 1
+    return counts
+
+
+def assign_lanes(upper, lower):
+    """Deal rows to lanes four at a time in pivot order.
+
+    Each group of four consecutive rows goes to four different lanes, so a
+    column's entries spread evenly, and the heaviest row of a group goes to
+    the lightest lane, so the lane totals stay level.
+    """
+    order = len(upper)
+    counts = row_counts(upper, lower)
+    lane_of = [0] * order
+    totals = [0] * N_LANE
+    for base in range(0, order, N_LANE):
+        group = sorted(range(base, min(order, base + N_LANE)), key=lambda row: (-counts[row], row))
+        lanes = sorted(range(N_LANE), key=lambda lane: (totals[lane], lane))
+        for row, lane in zip(group, lanes):
+            lane_of[row] = lane
+            totals[lane] += counts[row]
+
+    # Level the totals by swapping lanes inside a group
+    while True:
+        best = (0, None)
+        for base in range(0, order, N_LANE):
+            group = range(base, min(order, base + N_LANE))
+            for a in group:
+                for b in group:
+                    la, lb = lane_of[a], lane_of[b]
+                    shift = counts[a] - counts[b]
+                    if la == lb or shift <= 0:
+                        continue
+                    gain = (totals[la] - totals[lb]) * shift - shift * shift
+                    if gain > best[0]:
+                        best = (gain, (a, b))
+        if best[1] is None:
+            break
+        a, b = best[1]
+        shift = counts[a] - counts[b]
+        totals[lane_of[a]] -= shift
+        totals[lane_of[b]] += shift
+        lane_of[a], lane_of[b] = lane_of[b], lane_of[a]
+    return lane_of, slots_of(lane_of)
+
+
+def slots_of(lane_of):
+    next_slot = [0] * N_LANE
+    slot_of = []
+    for lane in lane_of:
+        slot_of.append(next_slot[lane])
+        next_slot[lane] += 1
+    return slot_of
+
+
+def check_capacity(case):
+    for lane in range(N_LANE):
+        rows = case.lane_of.count(lane)
+        entries = len(case.entries[lane])
+        if rows > ROWS_LANE or entries > ENTRIES_LANE:
+            raise ValueError(f"{case.name}: lane {lane} holds {rows} rows, {entries} entries")
+        for column in range(case.order):
+            start, upper, lower = case.table[lane][column]
+            if upper > 128 or lower > 128:
+                raise ValueError(f"{case.name}: column {column} too long in lane {lane}")
+
+
+# -----------------------------------------------------------------------------
+# Program scheduling
+# -----------------------------------------------------------------------------
+
+class Schedule:
+    """Two-bank list scheduler that keeps the program rules.
+
+    Columns start in priority order on whichever bank is free. With pick
+    "ready" a column whose dependences are all pivoted is preferred, so the
+    two banks carry independent columns. Operations of the two open columns
+    alternate, and a scale is held back for gap operations after its drain
+    (or until an update needs it) so that the reciprocal overlaps other work.
+    A drain always follows its pivot directly.
+    """
+
+    def __init__(self, case, pick="ready", gap=6, priority=None, banks=2):
+        self.case = case
+        self.pick = pick
+        self.gap = gap
+        self.banks = banks
+        self.priority = priority or list(range(case.order))
+        self.ops = []
+        self.scaled = set()
+        self.pivoted = set()
+        self.waiting = []
+
+    def column_ops(self, column, bank):
+        case = self.case
+        ops = [(GATHER, bank, column, 0, 0)]
+        for k in case.upper[column][:-1]:
+            ops.append((UPDATE, bank, k, case.lane_of[k], case.slot_of[k]))
+        ops.append((PIVOT, bank, column, case.lane_of[column], case.slot_of[column]))
+        ops.append((DRAIN, bank, column, 0, 0))
+        return ops
+
+    def emit_scale(self):
+        column, _ = self.waiting.pop(0)
+        self.ops.append((SCALE, 0, column, 0, 0))
+        self.scaled.add(column)
+
+    def choose(self, unstarted):
+        if self.pick == "ready":
+            for column in unstarted:
+                deps = self.case.upper[column][:-1]
+                if all(k in self.pivoted for k in deps):
+                    return column
+        return unstarted[0]
+
+    def ready(self, op):
+        """True if op can be emitted now, after any scales it needs."""
+        opcode, bank, column = op[:3]
+        if opcode == UPDATE and column not in self.scaled:
+            if column not in self.pivoted:
+                return False
+            while column not in self.scaled:
+                self.emit_scale()
+        if opcode == PIVOT and len(self.waiting) >= PIVOT_LIMIT:
+            self.emit_scale()
+        return True
+
+    def build(self):
+        unstarted = list(self.priority)
+        banks = range(self.banks)
+        streams = [[] for _ in banks]
+        owner = [None for _ in banks]
+        turn = 0
+        while unstarted or any(streams):
+            for bank in banks:
+                if owner[bank] is None and unstarted:
+                    column = self.choose(unstarted)
+                    unstarted.remove(column)
+                    owner[bank] = column
+                    streams[bank] = self.column_ops(column, bank)
+            for bank in [(turn + step) % self.banks for step in banks]:
+                if streams[bank] and self.ready(streams[bank][0]):
+                    op = streams[bank].pop(0)
+                    self.ops.append(op)
+                    if op[0] == PIVOT:
+                        self.ops.append(streams[bank].pop(0))
+                        self.pivoted.add(op[2])
+                        self.waiting.append((op[2], len(self.ops)))
+                        owner[bank] = None
+                    break
+            else:
+                raise RuntimeError("scheduler deadlock")
+            turn = (turn + 1) % self.banks
+            while self.waiting and len(self.ops) - self.waiting[0][1] >= self.gap:
+                self.emit_scale()
+        while self.waiting:
+            self.emit_scale()
+        return self.ops
+
+
+class TimedSchedule(Schedule):
+    """List scheduler that emits the operation a lane could start first.
+
+    It keeps one estimated lane clock and the latencies of the lane loops
+    (multiplier 12 cycles from the producing entry, pivot to reciprocal 23,
+    scale write to update 10) and at each step picks, among the head of
+    every open column and the oldest pending scale, the one ready first.
+    """
+
+    MULTIPLIER = 12
+    RECIPROCAL = 24
+    SCALE = 10
+
+    def duration(self, opcode, column):
+        table = self.case.table
+        if opcode in (GATHER, DRAIN):
+            return max(1, max(table[lane][column][1] + table[lane][column][2]
+                              for lane in range(N_LANE)))
+        if opcode in (UPDATE, SCALE):
+            return max(1, max(table[lane][column][2] for lane in range(N_LANE)))
+        return 1
+
+    def build(self):
+        case = self.case
+        unstarted = list(self.priority)
+        streams = [[] for _ in range(self.banks)]
+        owner = [None] * self.banks
+        final = {}
+        scale_end = {}
+        pivot_time = {}
+        clock = 0
+        while unstarted or any(streams) or self.waiting:
+            for bank in range(self.banks):
+                if owner[bank] is None and unstarted:
+                    column = self.choose(unstarted)
+                    unstarted.remove(column)
+                    owner[bank] = column
+                    streams[bank] = self.column_ops(column, bank)
+            candidates = []
+            for bank in range(self.banks):
+                if not streams[bank]:
+                    continue
+                op = streams[bank][0]
+                opcode, column = op[0], owner[bank]
+                if opcode == UPDATE:
+                    k = op[2]
+                    if k not in self.scaled:
+                        continue
+                    ready = max(final.get((column, k), 0), scale_end[k])
+                elif opcode == PIVOT:
+                    if len(self.waiting) >= PIVOT_LIMIT:
+                        continue
+                    ready = final.get((column, column), 0)
+                else:
+                    ready = 0
+                candidates.append((max(ready, clock), 0, bank, op))
+            if self.waiting:
+                column = self.waiting[0][0]
+                candidates.append((max(pivot_time[column] + self.RECIPROCAL, clock), 1, None, None))
+            if not candidates:
+                raise RuntimeError("scheduler deadlock")
+            start, kind, bank, op = min(candidates, key=lambda item: item[:3])
+
+            if kind == 1:
+                column = self.waiting[0][0]
+                self.emit_scale()
+                clock = start + self.duration(SCALE, column)
+                scale_end[column] = clock + self.SCALE
+                continue
+            streams[bank].pop(0)
+            self.ops.append(op)
+            column = owner[bank]
+            if op[0] == UPDATE:
+                k = op[2]
+                for lane in range(N_LANE):
+                    first, upper, lower = case.table[lane][k]
+                    for position in range(lower):
+                        row = case.entries[lane][first + upper + position][1]
+                        final[(column, row)] = start + position + self.MULTIPLIER
+                clock = start + self.duration(UPDATE, k)
+            elif op[0] == PIVOT:
+                self.ops.append(streams[bank].pop(0))
+                self.pivoted.add(column)
+                self.waiting.append((column, len(self.ops)))
+                pivot_time[column] = start
+                owner[bank] = None
+                clock = start + 1 + self.duration(DRAIN, column)
+            else:
+                clock = start + self.duration(op[0], column)
+        return self.ops
+
+
+def schedule(case, timed=False, **options):
+    builder = TimedSchedule if timed else Schedule
+    case.set_program(builder(case, **options).build())
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def make_case(name, order, entries, matrix, lane_map=None):
+    upper, lower = symbolic(order, columns_of(order, entries))
+    if lane_map is None:
+        lane_of, slot_of = assign_lanes(upper, lower)
+    else:
+        lane_of = lane_map
+        slot_of = slots_of(lane_of)
+    case = Case(name, upper, lower, lane_of, slot_of, to_bits(matrix))
+    check_capacity(case)
+    return case
+
+
+WORKLOAD_GRID = (21, 21)
+
+
+def workload_case():
+    rng = random.Random(2026)
+    width, height = WORKLOAD_GRID
+    sources = {(0, 0), (width - 1, 0), (0, height - 1), (width - 1, height - 1)}
+    order, matrix = rc_mesh(width, height, sources, rng)
+    return schedule(make_case("workload", order, list(matrix), matrix))
+
+
+def banded_case(order, nonzeros):
+    rng = random.Random(7)
+    half_band = 1
+    while order * (2 * half_band + 3) - (half_band + 1) * (half_band + 2) <= min(nonzeros, 8192):
+        half_band += 1
+    matrix = banded(order, half_band, rng)
+    case = schedule(make_case("banded", order, list(matrix), matrix))
+    case.half_band = half_band
+    return case
+
+
+def full_case():
+    """Envelope matrix of exactly 8192 entries on unequal row counts.
+
+    An envelope (row i from column f(i), column j from row g(j)) is closed
+    under fill, so every row's count can be set alone to land every lane on
+    exactly 2048 entries while the lanes hold 128, 112, 88 and 72 rows.
+    """
+    rng = random.Random(11)
+    rows_per_lane = [128, 112, 88, 72]
+    order = sum(rows_per_lane)
+
+    # Spread the lanes over the pivot order in proportion
+    lane_of = []
+    credit = [0.0] * N_LANE
+    for _ in range(order):
+        for lane in range(N_LANE):
+            credit[lane] += rows_per_lane[lane] / order
+        lane = max(range(N_LANE), key=lambda q: (credit[q] - (lane_of.count(q) >= rows_per_lane[q]) * 1e9, -q))
+        credit[lane] -= 1.0
+        lane_of.append(lane)
+
+    first_row = [max(0, column - rng.randint(4, 9)) for column in range(order)]
+    upper_count = [0] * order
+    for column in range(order):
+        for row in range(first_row[column], column + 1):
+            upper_count[row] += 1
+
+    # Fill each lane's L part to its exact total
+    lower_count = [0] * order
+    for lane in range(N_LANE):
+        rows = [row for row in range(order) if lane_of[row] == lane]
+        target = ENTRIES_LANE - sum(upper_count[row] for row in rows)
+        while target > 0:
+            open_rows = [row for row in rows if lower_count[row] < min(row, 40)]
+            for row in open_rows:
+                if target == 0:
+                    break
+                lower_count[row] += 1
+                target -= 1
+
+    entries = set()
+    for column in range(order):
+        for row in range(first_row[column], column + 1):
+            entries.add((row, column))
+    for row in range(order):
+        for column in range(row - lower_count[row], row):
+            entries.add((row, column))
+    matrix = dominant(order, entries, rng)
+    case = make_case("full", order, entries, matrix, lane_map=lane_of)
+    return schedule(case)
+
+
+def small_case():
+    rng = random.Random(3)
+    order = 8
+    entries = {(i, i) for i in range(order)}
+    entries |= {(i + 1, i) for i in range(order - 1)} | {(i, i + 1) for i in range(order - 1)}
+    entries |= {(6, 1), (1, 6), (5, 2)}
+    matrix = dominant(order, entries, rng)
+    return schedule(make_case("small", order, entries, matrix, lane_map=[i % 4 for i in range(order)]))
+
+
+def repivot_case():
+    """Column 7 fails the growth rule at shift 5; column 3 fails only at 4."""
+    rng = random.Random(5)
+    order = 24
+    entries = {(i, i) for i in range(order)}
+    for column in range(order):
+        for row in rng.sample(range(order), 3):
+            if row != column and column not in (3, 7):
+                entries.add((row, column))
+    entries |= {(9, 3), (14, 3), (12, 7), (17, 7), (21, 7)}
+    entries = {(row, column) for row, column in entries
+               if not (column in (3, 7) and row < column)}
+    matrix = dominant(order, entries, rng)
+    matrix[(3, 3)] = 1.0
+    matrix[(9, 3)] = 24.0
+    matrix[(14, 3)] = -3.0
+    matrix[(7, 7)] = -0.01
+    matrix[(12, 7)] = 1.0
+    matrix[(17, 7)] = 0.5
+    matrix[(21, 7)] = -0.25
+    case = make_case("repivot", order, entries, matrix, lane_map=[i % 4 for i in range(order)])
+    case.growth_shift = 5
+    return schedule(case)
+
+
+def perr_case():
+    """Parity fault injected after the first scale; the program ends mid-word."""
+    seed = 13
+    while True:
+        rng = random.Random(seed)
+        order = 12
+        entries = {(i, i) for i in range(order)}
+        for column in range(order):
+            for row in rng.sample(range(order), 3):
+                entries.add((row, column))
+        matrix = dominant(order, entries, rng)
+        case = schedule(make_case("perr", order, entries, matrix,
+                                  lane_map=[i % 4 for i in range(order)]))
+        if len(case.program) % 8:
+            break
+        seed += 1
+    scales = [index for index, op in enumerate(case.ops) if op[0] == SCALE]
+    case.parity_fault = scales[len(scales) // 2] + 2
+    return case
+
+
+def hazard_case():
+    """Directed sequences on an order-20 matrix, rows dealt i mod 4.
+
+    Column 8 (bank 0) drains row 16 (lane 0, slot 4) while update (2, 9)
+    on bank 1 writes the same slot. Column 12 is a one-entry column that
+    reuses bank 1 right after the drain of column 9. Update (10, 11) follows
+    pivot 10, drain 10 and scale 10 directly. Columns 13 and 17 have their
+    pivots in lane 1, which holds only their diagonals, while lane 2 holds
+    most of their entries, and run pivot, drain, pivot, drain, scale, scale.
+    """
+    rng = random.Random(17)
+    order = 20
+    entries = {(i, i) for i in range(order)}
+    entries |= {(16, 2), (14, 2), (18, 2), (12, 5), (19, 5), (4, 0), (3, 7), (18, 6),
+                (16, 8), (2, 9), (13, 10), (14, 10), (15, 10), (19, 10), (10, 11),
+                (2, 13), (6, 13), (10, 13), (6, 17), (15, 14), (19, 16), (18, 15)}
+    matrix = dominant(order, entries, rng)
+    case = make_case("hazard", order, entries, matrix, lane_map=[i % 4 for i in range(order)])
+
+    ops = []
+    lane, slot = case.lane_of, case.slot_of
+
+    def gather(column, bank):
+        ops.append((GATHER, bank, column, 0, 0))
+
+    def updates(column, bank):
+        for k in case.upper[column][:-1]:
+            ops.append((UPDATE, bank, k, lane[k], slot[k]))
+
+    def pivot(column, bank):
+        ops.append((PIVOT, bank, column, lane[column], slot[column]))
+
+    def drain(column, bank):
+        ops.append((DRAIN, bank, column, 0, 0))
+
+    def scale(column):
+        ops.append((SCALE, 0, column, 0, 0))
+
+    def whole(column, bank):
+        gather(column, bank)
+        updates(column, bank)
+        pivot(column, bank)
+        drain(column, bank)
+
+    for first in (0, 2, 4, 6):
+        whole(first, 0)
+        whole(first + 1, 1)
+        scale(first)
+        scale(first + 1)
+
+    # Bank and slot tags, then a short column on a just-drained bank
+    gather(8, 0)
+    gather(9, 1)
+    pivot(8, 0)
+    updates(9, 1)
+    drain(8, 0)
+    pivot(9, 1)
+    drain(9, 1)
+    gather(12, 1)
+    scale(8)
+    scale(9)
+    pivot(12, 1)
+    drain(12, 1)
+    scale(12)
+
+    # Update by a column right after its pivot
+    gather(10, 0)
+    gather(11, 1)
+    pivot(10, 0)
+    drain(10, 0)
+    scale(10)
+    updates(11, 1)
+    pivot(11, 1)
+    drain(11, 1)
+    scale(11)
+
+    # Two pivots of one lane ahead of their scales
+    gather(13, 0)
+    gather(17, 1)
+    updates(13, 0)
+    updates(17, 1)
+    pivot(13, 0)
+    drain(13, 0)
+    pivot(17, 1)
+    drain(17, 1)
+    scale(13)
+    scale(17)
+
+    for column in (14, 15, 16, 18, 19):
+        whole(column, column & 1)
+        scale(column)
+    case.set_program(ops)
+
+    # The directed sequences rest on these pattern facts
+    assert case.upper[8] == [8] and 16 in case.lower[8] and 16 in case.lower[2]
+    assert case.upper[9] == [2, 9] and 8 not in case.lower[2]
+    assert case.upper[12] == [12] and case.lower[12] == []
+    assert case.upper[11] == [10, 11]
+    assert 13 not in case.upper[17] and lane[13] == lane[17] == 1
+    return case
+
+
+def build_all():
+    workload = workload_case()
+    return [workload, banded_case(workload.order, workload.nonzeros), full_case(),
+            hazard_case(), repivot_case(), perr_case(), small_case()]
+
+
+# -----------------------------------------------------------------------------
+# Writer
+# -----------------------------------------------------------------------------
+
+def write_lines(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+
+
+def write_case(case, result):
+    folder = os.path.join(CASES, case.name)
+    os.makedirs(folder, exist_ok=True)
+    factors = sum(len(lane) for lane in result.factors)
+    meta = [0] * 16
+    meta[0] = len(case.program)
+    meta[1] = case.nonzeros
+    meta[2] = result.multiply_subtracts
+    meta[3] = 0xFFFFFFFF if result.repivot_col is None else result.repivot_col
+    meta[4] = case.order
+    meta[5] = case.nonzeros
+    meta[6] = factors
+    meta[7] = case.growth_shift
+    meta[8] = result.status
+    meta[9] = result.err_addr
+    meta[10] = case.parity_fault
+    write_lines(os.path.join(folder, "meta.hex"), meta, 8)
+    write_lines(os.path.join(folder, "ops.hex"), case.program, 8)
+    write_lines(os.path.join(folder, "values.hex"), case.beats(), 32)
+    for lane in range(N_LANE):
+        write_lines(os.path.join(folder, f"pat_{lane}_0.hex"), case.slot_words(lane), 16)
+        write_lines(os.path.join(folder, f"pat_{lane}_1.hex"), case.table_words(lane), 16)
+        expect = [0] * ENTRIES_LANE
+        info = [0] * ENTRIES_LANE
+        for entry, column, kind, value in result.factors[lane]:
+            expect[entry] = value
+            info[entry] = (1 << 31) | (kind << 30) | column
+        write_lines(os.path.join(folder, f"expect_{lane}.hex"), expect, 16)
+        write_lines(os.path.join(folder, f"expmeta_{lane}.hex"), info, 8)
+
+
+def describe(case, result):
+    lanes = "/".join(str(len(entries)) for entries in case.entries)
+    rows = "/".join(str(case.lane_of.count(lane)) for lane in range(N_LANE))
+    return (f"{case.name:9s} order {case.order:3d}  nonzeros {case.nonzeros:4d} ({lanes}, rows {rows})  "
+            f"ops {len(case.program):4d}  multiply-subtracts {result.multiply_subtracts:6d}  "
+            f"chained {chained_share(case.upper):.3f}  status {result.status:02x}")
+
+
+GENERATED_NOTE = """\
+Every file below this folder is written by
+
+    python3 model/gen_cases.py
+
+and is rewritten byte for byte on every run. Edit the generator, never the files.
+"""
+
+
+def main(arguments):
+    cases = build_all()
+    for case in cases:
+        engine.check_program(case) if not case.parity_fault else None
+        result = engine.run_case(case)
+        print(describe(case, result))
+        if "--list" not in arguments:
+            write_case(case, result)
+    if "--list" not in arguments:
+        with open(os.path.join(CASES, "GENERATED.txt"), "w") as handle:
+            handle.write(GENERATED_NOTE)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
