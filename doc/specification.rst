@@ -732,9 +732,14 @@ sources, in a fill-reducing order, near the capacity of 8,192 stored entries.
 It is chosen and committed before the rate is first measured. A banded matrix
 of the same size is a second run with its own rate. Neither is dense.
 
-The workload has order |workload_order| and |workload_nonzeros| stored
-nonzeros, and |workload_chained| of its columns depend on the column before.
-These three figures are filled in from the performance model.
+The workload is a 21 x 21 RC mesh (conductances 0.5 to 2, capacitor terms
+0.02 to 0.2) with four grounded voltage sources at its corners, ordered by
+exact minimum degree. Each source's extra row follows its node, so that its
+pivot is nonzero. The workload has order |workload_order| and
+|workload_nonzeros| stored nonzeros (U 4,255 and L 3,810), and
+|workload_chained| of its columns depend on the column before. It takes
+56,304 multiply-subtracts (52,494 update entries and 3,810 scale entries).
+The banded matrix has order 445 and half-bandwidth 8 (7,493 nonzeros).
 
 The rate is the number of multiply-subtracts (update entries plus scale
 entries) divided by the clk cycles from the first issued operation to the last
@@ -746,6 +751,6 @@ workload run prints ``FIGURE update_rate R`` and the banded run
 ``FIGURE banded_update_rate R``. The engine must reach 3.2 on the workload.
 Both figures are to be measured.
 
-.. |workload_order| replace:: *N (to be supplied)*
-.. |workload_nonzeros| replace:: *NNZ (to be supplied)*
-.. |workload_chained| replace:: *a share (to be supplied)*
+.. |workload_order| replace:: 445
+.. |workload_nonzeros| replace:: 8,065
+.. |workload_chained| replace:: 26.8% (119 of 444)

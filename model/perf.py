@@ -5,7 +5,8 @@
 
 ``python3 model/perf.py`` prints the loop budgets, FIGURE lines and the rate
 table of the workload and banded cases at every forwarding-buffer depth,
-then the bottleneck attempts. ``--quick`` prints the table only.
+then the bottleneck attempts. ``--quick`` prints the table only, and
+``--variant NAME ...`` prints the microarchitecture variants (all without names).
 
 Rate is multiply-subtracts (update and scale entries) per cycle, counted
 from the first operation the sequencer issues to the last factor accepted,
@@ -19,6 +20,7 @@ from collections import deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases  # noqa: E402
+import gen_variants  # noqa: E402
 from engine import DRAIN, END, GATHER, N_LANE, PIVOT, SCALE, UPDATE  # noqa: E402
 
 # -----------------------------------------------------------------------------
@@ -52,6 +54,12 @@ class Params:
         self.top_fifo = 4
         self.pivot_credits = 2
         self.read_ahead = False
+        self.xbar_depth = 1
+        self.streams = 1
+        self.filter_sends = True
+        self.send_capture = False
+        self.pivot_capture = False
+        self.scale_stream = False
         for key, value in changes.items():
             if not hasattr(self, key):
                 raise KeyError(key)
@@ -118,22 +126,7 @@ class Lane:
 
     def step(self, now):
         model = self.model
-
-        # Egress and write buffer
-        while self.credit_returns and self.credit_returns[0] <= now:
-            self.credit_returns.popleft()
-            self.top_credits += 1
-        if self.factors and self.factors[0] <= now and self.top_credits:
-            self.factors.popleft()
-            self.factor_reserved -= 1
-            self.top_credits -= 1
-            model.top_fifo[self.index].append(now + 1)
-        if self.write_buffer and self.write_buffer[0][0] <= now \
-                and self.write_buffer[0][1] != self.reads.get(now):
-            self.write_buffer.popleft()
-            self.write_reserved -= 1
-        self.reads.pop(now - 1, None)
-
+        self.egress(now)
         if self.ended:
             return
         if model.params.read_ahead:
@@ -151,6 +144,24 @@ class Lane:
                    DRAIN: self.drain, SCALE: self.scale, END: self.end}[opcode]
         if handler(now, state, bank, column, source, slot):
             self.current = None
+
+    def egress(self, now):
+        model = self.model
+
+        # Egress and write buffer
+        while self.credit_returns and self.credit_returns[0] <= now:
+            self.credit_returns.popleft()
+            self.top_credits += 1
+        if self.factors and self.factors[0] <= now and self.top_credits:
+            self.factors.popleft()
+            self.factor_reserved -= 1
+            self.top_credits -= 1
+            model.top_fifo[self.index].append(now + 1)
+        if self.write_buffer and self.write_buffer[0][0] <= now \
+                and self.write_buffer[0][1] != self.reads.get(now):
+            self.write_buffer.popleft()
+            self.write_reserved -= 1
+        self.reads.pop(now - 1, None)
 
     # Crossbar
 
@@ -351,6 +362,8 @@ class Lane:
 # -----------------------------------------------------------------------------
 
 class Model:
+    lane_class = Lane
+
     def __init__(self, case, params, ops=None, banks=2):
         self.case = case
         self.params = params
@@ -358,7 +371,7 @@ class Model:
         self.ops = list(ops if ops is not None else case.ops)
         self.slot_of = [[case.slot_of[row] for column, row, kind in case.entries[lane]]
                         for lane in range(N_LANE)]
-        self.lanes = [Lane(self, lane) for lane in range(N_LANE)]
+        self.lanes = [self.lane_class(self, lane) for lane in range(N_LANE)]
         self.crossbar = [{"index": None, "valid": 0, "free": 0, "takers": set()}
                          for _ in range(N_LANE)]
         self.sent = set()
@@ -374,6 +387,10 @@ class Model:
         self.next_pivot = 0
         self.unit_free = 0
         self.in_flight = [[] for _ in range(N_LANE)]
+
+    def deliver(self, lane, now, index):
+        self.credits[lane] -= 1
+        self.lanes[lane].queue.append((now + 1, index))
 
     def credit_return(self, lane, when):
         heapq.heappush(self.returns, (when, lane))
@@ -430,8 +447,7 @@ class Model:
                     self.credits[lane] += 1
             if fetching and min(self.credits) > 0:
                 for lane in range(N_LANE):
-                    self.credits[lane] -= 1
-                    self.lanes[lane].queue.append((now + 1, pc))
+                    self.deliver(lane, now, pc)
                 if first is None:
                     first = now
                 fetching = self.ops[pc][0] != END
@@ -471,6 +487,313 @@ class Model:
 
 def simulate(case, ops=None, banks=2, **changes):
     return Model(case, Params(**changes), ops, banks).run()
+
+
+# -----------------------------------------------------------------------------
+# Variants
+# -----------------------------------------------------------------------------
+
+SEND = gen_variants.SEND
+
+
+class SourceQueue:
+    """Multipliers of one source in the top, each lane with its own read pointer."""
+
+    def __init__(self, depth):
+        self.depth = depth
+        self.entries = deque()
+        self.releases = []
+        self.last_valid = -1
+
+    def room(self, now):
+        self.releases = [when for when in self.releases if when > now]
+        return len(self.entries) + len(self.releases) < self.depth
+
+    def push(self, number, valid):
+        valid = max(valid, self.last_valid + 1)
+        self.entries.append({"number": number, "valid": valid, "takers": set()})
+        self.last_valid = valid
+
+
+class ScaleWrites(dict):
+    """Last scale write of each column, infinite until the whole scale issued."""
+
+    def __init__(self):
+        super().__init__()
+        self.finished = set()
+
+    def get(self, column, default=None):
+        if column not in self.finished:
+            return float("inf")
+        return super().get(column, default)
+
+
+class VariantLane(Lane):
+    def __init__(self, model, index):
+        super().__init__(model, index)
+        self.currents = {}
+        self.next_take = [0] * N_LANE
+        self.pivots_done = 0
+        self.drains_done = 0
+        self.sends_done = 0
+        self.scale_write = ScaleWrites()
+        self.cause = None
+        self.busy = 0
+
+    def stall(self, cause):
+        self.cause = cause
+
+    def stream_of(self, op):
+        params = self.model.params
+        if op[0] == END:
+            return "end"
+        if op[0] == SCALE and params.scale_stream:
+            return "scale"
+        return op[1] if params.streams > 1 else 0
+
+    def start_streams(self, now):
+        seen = set(self.currents)
+        for arrival, index in list(self.queue):
+            if arrival > now:
+                break
+            op = self.model.ops[index]
+            stream = self.stream_of(op)
+            if stream == "end" and (self.currents or self.queue[0][1] != index):
+                break
+            if stream not in seen:
+                self.queue.remove((arrival, index))
+                self.model.credit_return(self.index, now + CREDIT_DELAY)
+                state = {"index": index, "op": op, "position": 0, "go": None}
+                start, upper, lower = self.model.case.table[self.index][op[2]]
+                if op[0] in (GATHER, DRAIN):
+                    state["list"] = list(range(start, start + upper + lower))
+                    state["upper"] = upper
+                elif op[0] in (UPDATE, SCALE):
+                    state["list"] = list(range(start + upper, start + upper + lower))
+                else:
+                    state["list"] = []
+                self.currents[stream] = state
+            seen.add(stream)
+
+    def step(self, now):
+        self.egress(now)
+        if self.ended:
+            return
+        self.start_streams(now)
+        self.take_ahead(now)
+        handlers = {GATHER: self.gather, UPDATE: self.update, PIVOT: self.pivot,
+                    DRAIN: self.drain, SCALE: self.scale, END: self.end, SEND: self.send_op}
+
+        # One issue a cycle, oldest stream first
+        first_cause = "queue"
+        for stream, state in sorted(self.currents.items(), key=lambda item: item[1]["index"]):
+            self.cause = None
+            opcode, bank, column, source, slot = state["op"]
+            done = handlers[opcode](now, state, bank, column, source, slot)
+            if self.cause is None:
+                self.busy += 1
+                if done:
+                    del self.currents[stream]
+                return
+            if first_cause == "queue":
+                first_cause = self.cause
+        self.stalls[first_cause] = self.stalls.get(first_cause, 0) + 1
+
+    def take(self, now, index, source):
+        model = self.model
+        if not model.explicit:
+            return super().take(now, index, source)
+        number = model.take_number[index]
+        if self.next_take[source] != number:
+            return False
+        queue = model.source_queue[source]
+        entry = next((item for item in queue.entries if item["number"] == number), None)
+        if entry is None or entry["valid"] > now or self.index in entry["takers"]:
+            return False
+        entry["takers"].add(self.index)
+        self.next_take[source] += 1
+        self.taken[index] = now + TAKE_TO_ISSUE
+        if len(entry["takers"]) == N_LANE:
+            queue.entries.remove(entry)
+            queue.releases.append(now + CREDIT_DELAY)
+        return True
+
+    def send_op(self, now, state, bank, column, source, slot):
+        if source != self.index:
+            return True
+        model = self.model
+        queue = model.source_queue[self.index]
+        if model.send_number[state["index"]] != self.sends_done:
+            self.stall("send order")
+            return False
+        if not queue.room(now):
+            self.stall("xbar")
+            return False
+        ready = self.ready[bank][slot]
+        if ready > now and not model.params.send_capture:
+            self.stall("multiplier slot")
+            return False
+
+        # A captured value leaves from the last stage and skips the accumulator read
+        leave = now + XBAR_HOPS if ready <= now else ready - 1 + XBAR_HOPS
+        queue.push(model.send_number[state["index"]], leave)
+        self.sends_done += 1
+        return True
+
+    def pivot(self, now, state, bank, column, source, slot):
+        model = self.model
+        if model.pivot_seq[state["index"]] != self.pivots_done:
+            self.stall("pivot order")
+            return False
+        if source != self.index:
+            self.pivots_done += 1
+            return True
+        ready = self.ready[bank][slot]
+        if ready > now and not model.params.pivot_capture:
+            self.stall("pivot slot")
+            return False
+        if not self.pivot_credits:
+            self.stall("pivot credit")
+            return False
+        self.pivot_credits -= 1
+        arrival = now + PIVOT_HOPS if ready <= now else ready - 1 + PIVOT_HOPS
+        model.pivot_arrive(state["index"], self.index, arrival)
+        self.pivots_done += 1
+        return True
+
+    def drain(self, now, state, bank, column, source, slot):
+        if self.model.drain_seq[state["index"]] != self.drains_done:
+            self.stall("drain order")
+            return False
+        done = super().drain(now, state, bank, column, source, slot)
+        if done:
+            self.drains_done += 1
+        return done
+
+    def scale(self, now, state, bank, column, source, slot):
+        done = super().scale(now, state, bank, column, source, slot)
+        if done:
+            self.scale_write.finished.add(column)
+        return done
+
+
+class VariantModel(Model):
+    lane_class = VariantLane
+
+    def __init__(self, case, params, ops=None, banks=2):
+        super().__init__(case, params, ops, banks)
+        self.explicit = any(op[0] == SEND for op in self.ops)
+        if self.explicit:
+            self.sent = {index for index, op in enumerate(self.ops) if op[0] == UPDATE}
+        self.source_queue = [SourceQueue(params.xbar_depth) for _ in range(N_LANE)]
+        self.send_number = {}
+        self.take_number = {}
+        self.drain_seq = {}
+        sends = [0] * N_LANE
+        takes = [0] * N_LANE
+        for index, op in enumerate(self.ops):
+            if op[0] == SEND:
+                self.send_number[index] = sends[op[3]]
+                sends[op[3]] += 1
+            elif op[0] == UPDATE:
+                self.take_number[index] = takes[op[3]]
+                takes[op[3]] += 1
+            elif op[0] == DRAIN:
+                self.drain_seq[index] = len(self.drain_seq)
+
+    def deliver(self, lane, now, index):
+        op = self.ops[index]
+
+        # The op port drops a send addressed to another lane, so it costs no credit
+        if op[0] == SEND and op[3] != lane and self.params.filter_sends:
+            return
+        super().deliver(lane, now, index)
+
+    def report(self, first, last):
+        result = super().report(first, last)
+        result["busy"] = max(lane.busy for lane in self.lanes) / result["cycles"]
+        return result
+
+
+VARIANTS = {
+    "base": ({}, {}),
+    "A1":  ({"sends": 1}, {"xbar_depth": 1}),
+    "A2":  ({"sends": 2}, {"xbar_depth": 2}),
+    "A4":  ({"sends": 4}, {"xbar_depth": 4}),
+    "A2q": ({"sends": 2}, {"xbar_depth": 2, "filter_sends": False}),
+    "B1":  ({"sends": 1, "scale_banks": True}, {"xbar_depth": 1, "streams": 2}),
+    "B2":  ({"sends": 2, "scale_banks": True}, {"xbar_depth": 2, "streams": 2}),
+    "B4":  ({"sends": 4, "scale_banks": True}, {"xbar_depth": 4, "streams": 2}),
+    "AC2": ({"sends": 2}, {"xbar_depth": 2, "send_capture": True}),
+    "C2":  ({"sends": 2, "scale_banks": True}, {"xbar_depth": 2, "streams": 2, "send_capture": True}),
+    "C4":  ({"sends": 4, "scale_banks": True}, {"xbar_depth": 4, "streams": 2, "send_capture": True}),
+    "D":   ({}, {"pivot_capture": True, "scale_stream": True, "recip_pipelined": True}),
+    "Ds":  ({}, {"pivot_capture": True, "scale_stream": True}),
+    "CD4s": ({"sends": 4}, {"xbar_depth": 4, "streams": 2, "send_capture": True,
+                            "pivot_capture": True, "scale_stream": True}),
+    "CD2": ({"sends": 2}, {"xbar_depth": 2, "streams": 2, "send_capture": True,
+                           "pivot_capture": True, "scale_stream": True, "recip_pipelined": True}),
+    "CD4": ({"sends": 4}, {"xbar_depth": 4, "streams": 2, "send_capture": True,
+                           "pivot_capture": True, "scale_stream": True, "recip_pipelined": True}),
+    "CD4b4": ({"sends": 4, "banks": 4}, {"xbar_depth": 4, "streams": 4, "send_capture": True,
+                                         "pivot_capture": True, "scale_stream": True,
+                                         "recip_pipelined": True}),
+    "CD4r10": ({"sends": 4}, {"xbar_depth": 4, "streams": 2, "send_capture": True,
+                              "pivot_capture": True, "scale_stream": True, "recip_pipelined": True,
+                              "recip_cycles": 10}),
+}
+
+
+def variant_program(case, sends=None, scale_banks=False, banks=2):
+    ops = list(case.ops)
+    if banks != 2:
+        ops = gen_cases.Schedule(case, banks=banks).build() + [(END, 0, 0, 0, 0)]
+    if sends:
+        ops = gen_variants.with_sends(case, sends, ops)
+        failures = gen_variants.check_sends(case, ops, sends)
+        if failures:
+            raise ValueError(f"{case.name}: {failures[0]}")
+    if scale_banks:
+        ops = gen_variants.with_scale_banks(ops)
+    return ops
+
+
+def simulate_variant(case, name, fwd_depth):
+    program, changes = VARIANTS[name]
+    ops = variant_program(case, **program)
+    params = Params(fwd_depth=fwd_depth, **changes)
+    result = VariantModel(case, params, ops, program.get("banks", 2)).run(limit=300_000)
+    result["ops"] = len(ops)
+    return result
+
+
+def variant_loops(changes):
+    params = Params(**changes)
+    slot, multiplier, column = loop_budgets(params)
+    if params.send_capture:
+        multiplier -= 1
+    if params.pivot_capture:
+        column -= 1
+    return multiplier, column
+
+
+def variant_table(names, cases, depths=(8, 16, 24)):
+    print("Variant rates (multiply-subtracts a cycle), busiest lane's issue share.")
+    print()
+    print(f"{'variant':7s} {'case':9s} {'depth':>5s} {'ops':>5s} {'cycles':>7s} {'rate':>6s} "
+          f"{'in flight':>9s} {'peak':>4s} {'busy':>5s}  stalls (largest first)")
+    for name in names:
+        multiplier, column = variant_loops(VARIANTS[name][1])
+        print(f"{name:7s} multiplier loop {multiplier}, column loop {column} + n")
+        for case in cases:
+            for depth in depths:
+                result = simulate_variant(case, name, depth)
+                stalls = sorted(result["stalls"].items(), key=lambda item: -item[1])[:4]
+                causes = ", ".join(f"{cause} {count}" for cause, count in stalls)
+                print(f"{name:7s} {case.name:9s} {depth:5d} {result['ops']:5d} {result['cycles']:7d} "
+                      f"{result['rate']:6.3f} {result['mean']:9.2f} {result['peak']:4d} "
+                      f"{result['busy']:5.3f}  {causes}")
+    print()
 
 
 # -----------------------------------------------------------------------------
@@ -533,6 +856,10 @@ def attempts(workload, banded):
 def main(arguments):
     workload = gen_cases.workload_case()
     banded = gen_cases.banded_case(workload.order, workload.nonzeros)
+    if "--variant" in arguments:
+        names = arguments[arguments.index("--variant") + 1:]
+        variant_table(names or list(VARIANTS), [workload, banded])
+        return
     slot, multiplier, column = loop_budgets(Params())
     print(f"FIGURE slot_loop {slot}")
     print(f"FIGURE multiplier_loop {multiplier}")
