@@ -1,0 +1,17 @@
+// -----------------------------------------------------------------------------
+// cell_lockup_latch.sv    Negative-level lockup latch for chain crossings
+// -----------------------------------------------------------------------------
+
+module cell_lockup_latch (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  DLLx1_ASAP7_75t_R u_latch (
+    .CLK (clk),
+    .D   (d),
+    .Q   (q)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// fakeregfile_128x64.v    Simulation model of the 128x64 1R1W regfile
+// -----------------------------------------------------------------------------
+// A read and a write of one address at the same edge return the old word.
+// While ren_in is low rdata_out holds its last value.
+module fakeregfile_128x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  input  wire        ren_in,
+  input  wire        wen_in,
+  input  wire [6:0]  raddr_in,
+  input  wire [6:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+endmodule
