@@ -228,7 +228,7 @@ STATUS has the fields below. All reset to 0.
 =======  ========  ======  ======================================================
 Bits     Field     Access  Set when
 =======  ========  ======  ======================================================
-[0]      BUSY      RO      from the start until the last factor is accepted
+[0]      BUSY      RO      from the start until the engine is idle again
 [1]      DONE      W1C     the last factor of a factorization is accepted
 [2]      PERR      W1C     the sequencer halted on a parity mismatch
 [3]      REPIVOT   W1C     the growth monitor requested re-pivoting
@@ -236,9 +236,13 @@ Bits     Field     Access  Set when
 [31:5]   reserved
 =======  ========  ======  ======================================================
 
-BUSY is set in the cycle of the start and cleared in the cycle in which the
-beat with fac_last is accepted, when DONE is set. A halted factorization also
-ends this way and sets DONE. When hardware sets a bit in the same cycle as a
+BUSY is set in the cycle of the start. DONE is set in the cycle in which the
+beat with fac_last is accepted. BUSY is cleared once that beat has been
+accepted, the pivot unit has finished every reciprocal it was given and every
+lane is idle. After an end operation this takes at most 8 cycles. After a
+halt the pivot unit first finishes the reciprocals of the pivots already
+issued, and BUSY clears within 100 cycles of the last factor. A halted
+factorization also sets DONE. When hardware sets a bit in the same cycle as a
 write clears it, the bit is set. A start does not depend on the status bits.
 
 5.3 Other registers
