@@ -114,10 +114,11 @@ module top_regs (
                           (wdata[31] == (^(wdata[29:0] & 30'h2AAA_AAAA) ^ address_parity));
   assign read_word      = mem_rdata[fetch_select ? fetch_macro : op_index[4:3]];
 
-  // Merge the new operation into the held read word for the write-back
-  always_comb begin
-    mem_wdata = read_word;
-    mem_wdata[32*op_index[2:0] +: 32] = wdata;
+  // Merge the new operation into the held read word for the write-back.
+  // Each slot is selected with a constant part-select, because Yosys drops
+  // a variable part-select that overwrites part of a combinational word.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_merge
+    assign mem_wdata[32*slot +: 32] = (op_index[2:0] == 3'(slot)) ? wdata : read_word[32*slot +: 32];
   end
 
   assign merged_op = read_word[32*op_index[2:0] +: 32];
