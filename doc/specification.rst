@@ -320,12 +320,16 @@ Cycle    Step
 10       source lane reads u(k,j) from the accumulator (RA)
 11       partition output register (xb_tx)
 12       top crossbar source register
-13       partition input register (xb_rx)
-14       first entry of update (k, j) issues
+13       top crossbar broadcast register
+14       partition input register (xb_rx)
+15       first entry of update (k, j) issues
 =======  ==================================================
 
-The multiplier loop is 13 cycles. A banded column whose updates chain through
-u(k+1,j) therefore needs 13 cycles per update, and only the interleaving of a
+The multiplier loop is 14 cycles. The broadcast register was added after the
+first placement of the top, where the wire from the source register of
+u_part0 to u_part3 (about 495 um, with repeaters only in the channels) missed
+the cycle by 144 ps. A banded column whose updates chain through
+u(k+1,j) therefore needs 14 cycles per update, and only the interleaving of a
 second column fills the lane. A source lane sends its next multiplier only
 after its crossbar register is free again, which the top signals with
 xb_tx_credit once all four lanes have taken the value.

@@ -28,16 +28,34 @@ module top_factors (
   // ---------------------------------------------------------------------------
 
   // Entry: end marker, kind, column, entry, value
+  logic [3:0]       beat_valid;
+  logic [3:0][85:0] beat;
   logic [3:0][85:0] head;
   logic [3:0]       lane_empty;
   logic [3:0]       lane_pop;
 
+  // The factor ports are registered once before the push because the far
+  // partitions cannot reach the queue stores in one cycle. A beat in this
+  // register has already used one of its lane's credits, so a queue of
+  // depth 4 still holds every beat the credits allow.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 4'd0;
+    end else begin
+      beat_valid <= fo_valid | fo_end;
+    end
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_lane
+    always_ff @(posedge clk) begin
+      beat[l] <= {fo_end[l], fo_kind[l], fo_column[l], fo_entry[l], fo_data[l]};
+    end
+
     top_fifo #(.WIDTH(86), .DEPTH(4)) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
-      .push      (fo_valid[l] || fo_end[l]),
-      .push_data ({fo_end[l], fo_kind[l], fo_column[l], fo_entry[l], fo_data[l]}),
+      .push      (beat_valid[l]),
+      .push_data (beat[l]),
       .pop       (lane_pop[l]),
       .head      (head[l]),
       .empty     (lane_empty[l]),

@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------------------
+# lu_part.toml    Partition sign-off configuration
+# -----------------------------------------------------------------------------
+
+include = "signoff/lu_part.limits.toml"
+design  = "designs/lu_part.json"
+
+[files]
+synth = "build/lu_part/synth.v"
+odb   = "build/lu_part/final.odb"
+gds   = "build/lu_part/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lu_part/func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/lu_part/capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lu_part/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+# The bench runs the whole top, whose operation SRAMs need their model
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.v"]
+
+# The kit's regfile model has a single-port interface, unlike its LEF
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement"
