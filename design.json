@@ -82,7 +82,8 @@
       "+test=perr",
       "+test=repivot",
       "+test=backpressure +seed=4",
-      "+test=axi_errors"
+      "+test=axi_errors",
+      "+test=corner"
     ],
     "timescale": "1ns/1ps"
   },

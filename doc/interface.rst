@@ -138,7 +138,10 @@ The front end executes one transaction at a time, through its B or R
 handshake. When a read and a ready write are both waiting at one clk_axi edge,
 the order between them is free. A read of an address that a waiting write
 changes returns either the old or the new value. The latency of an access is
-not fixed.
+not fixed, except that an access refused by the front end itself (a write
+whose wstrb is not 4'hF, an unmapped address or a pattern read) never reaches
+the core and has its SLVERR response valid one clk_axi cycle after its last
+address or data handshake.
 
 A write must have wstrb equal to 4'hF. Any other wstrb gives SLVERR and the
 write has no effect. The responses are listed below.

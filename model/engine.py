@@ -453,7 +453,7 @@ def check_case(case, verbose=True):
                         f"against {reference[(row, column)]:016x}")
     if first != result.repivot_col:
         failures.append(f"{case.name}: re-pivot column {result.repivot_col} against {first}")
-    if not error < 1e-9:
+    if getattr(case, "finite", True) and not error < 1e-9:
         failures.append(f"{case.name}: residual {error:.3g}")
     if verbose:
         print(f"engine {case.name:9s}: order {case.order:3d}, {case.nonzeros:4d} nonzeros, "

@@ -9,6 +9,7 @@ The generator orders rows, assigns them to lanes and slots, lays out the
 column tables, and schedules an interleaved two-bank program.
 """
 
+import copy
 import heapq
 import os
 import random
@@ -681,10 +682,149 @@ def hazard_case():
     return case
 
 
+def near_midpoint_pivots(rng, count):
+    """Pivot mantissas whose reciprocal lies close to a rounding point.
+
+    Half of them fall just above or below a midpoint between two doubles
+    and half just next to a double, where the quotient's last digits alone
+    cannot tell the rounding direction.
+    """
+    found = []
+    targets = [(0.5, 0.003), (0.497, 0.003), (0.0, 0.003), (0.997, 0.003)]
+    while len(found) < count:
+        low, width = targets[len(found) % len(targets)]
+        mantissa = fp64.HIDDEN | rng.getrandbits(52)
+        fraction = ((1 << 105) % mantissa) / mantissa
+        if low <= fraction < low + width:
+            exponent = 1023 + rng.randint(-3, 3)
+            found.append((rng.getrandbits(1) << 63) | (exponent << 52) | (mantissa & fp64.FRAC))
+    return found
+
+
+def corner_case():
+    """Special values, reciprocal rounding, growth margins and slot stalls.
+
+    Columns 0 to 8 interleave feeder columns with four growth columns, each
+    failing the growth rule by one unit in the last place in one lane only
+    (lane 0 at shift 5, lane 2 at 6, lane 3 at 7, lane 1 at 8), and column 4,
+    which has no L entry in lane 2. The feeders carry pivots whose
+    reciprocals sit next to rounding points and L entries on every border
+    row, and every border column uses every feeder, so each lane runs
+    back-to-back updates on the same few slots. The special columns follow
+    (zero, subnormal, infinite and NaN pivots, overflow and flush to zero of
+    the scale). No update uses a growth or special column.
+    """
+    rng = random.Random(29)
+    hard = [fp64.bits(3.0), fp64.bits(5.0), fp64.bits(7.0), 0x3FF0000000000001,
+            0x3FFFFFFFFFFFFFFF, 0x3FF5555555555555, fp64.bits(-3.0), fp64.bits(-7.0),
+            fp64.bits(10.0), fp64.bits(1.1)]
+    feeder_pivots = hard + near_midpoint_pivots(rng, 16)
+    growth = [(1, 0, 5, fp64.bits(1.25)), (3, 2, 6, fp64.bits(-3.0)),
+              (6, 3, 7, fp64.bits(1.75)), (8, 1, 8, fp64.bits(0.625))]
+    specials = [
+        (0,                   [-1.5, 2.0, 0.0, -0.25, -4.0, -8.0, 1.0, -0.5]),
+        (fp64.SIGN,           [3.0, -1.0]),
+        (0x000F000000000000,  [-2.0, 5.0]),
+        (fp64.INF,            [-2.0, 3.0]),
+        (fp64.QNAN | 5,       [1.0, -1.0]),
+        (fp64.bits(2.0 ** -1000), [-2.0 ** 100, 2.0 ** -30, 2.0 ** 30, -2.0 ** 60]),
+        (fp64.bits(2.0 ** 1000), [2.0 ** -100, -2.0 ** -100, -1.0]),
+        (fp64.bits(1.5 * 2.0 ** 1023), [-3.0, 4.0]),
+    ]
+    growth_columns = {column for column, _, _, _ in growth}
+    spare = 4
+    head = len(feeder_pivots) + len(growth) + 1
+    first_special = head
+    border_lanes = [0, 0, 0, 1, 1, 2, 3, 3]
+    order = head + len(specials) + len(border_lanes)
+    border = list(range(order - len(border_lanes), order))
+    lane_of = [0] * order
+    matrix = {}
+
+    # Feeders, growth columns and column 4 in pivot order
+    feeders = iter(feeder_pivots)
+    by_lane = {lane: [row for row, q in zip(border, border_lanes) if q == lane] for lane in range(N_LANE)}
+    for column in range(head):
+        lane_of[column] = column % N_LANE
+        if column in growth_columns:
+            _, lane, shift, pivot = next(item for item in growth if item[0] == column)
+            matrix[(column, column)] = pivot
+            edge = (pivot & ~fp64.SIGN) + (shift << 52)
+            for q in range(N_LANE):
+                rows = by_lane[q]
+                matrix[(rows[0], column)] = (edge + 1) | fp64.SIGN if q == lane else edge
+                for row in rows[1:]:
+                    matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
+        elif column == spare:
+            lane_of[column] = 2
+            matrix[(column, column)] = fp64.bits(0.25)
+            for row, q in zip(border, border_lanes):
+                if q != 2:
+                    matrix[(row, column)] = fp64.bits(rng.uniform(-2.0 ** -6, 2.0 ** -6))
+        else:
+            matrix[(column, column)] = next(feeders)
+            for position, row in enumerate(border):
+                value = rng.uniform(-1.0, 1.0)
+                if position == column % len(border):
+                    value = 1.0 if column % 2 else -1.0
+                matrix[(row, column)] = fp64.bits(value)
+                matrix[(column, row)] = fp64.bits(rng.uniform(-1.0, 1.0))
+
+    # Special columns, L entries spread over the border lanes
+    for index, (pivot, lower) in enumerate(specials):
+        column = head + index
+        lane_of[column] = index % N_LANE
+        matrix[(column, column)] = pivot
+        for position, value in enumerate(lower):
+            row = border[(index + 3 * position) % len(border)]
+            matrix[(row, column)] = fp64.bits(value)
+
+    # Dense border with a dominant diagonal
+    for row, lane in zip(border, border_lanes):
+        lane_of[row] = lane
+        for column in border:
+            matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
+        matrix[(row, row)] = fp64.bits(rng.choice([-1.0, 1.0]) * rng.uniform(60.0, 80.0))
+
+    entries = set(matrix)
+    upper, lower = symbolic(order, columns_of(order, entries))
+    case = Case("corner", upper, lower, lane_of, slots_of(lane_of), matrix)
+    check_capacity(case)
+    case.growth_shift = 5
+    case.finite = False
+    schedule(case)
+
+    # The growth sweep rests on these facts
+    for column in list(growth_columns) + [spare] + list(range(first_special, first_special + len(specials))):
+        assert upper[column] == [column], column
+    case.sweep = [(shift, column) for column, _, shift, _ in growth] + [(9, first_special)]
+    for shift, column in case.sweep:
+        trial = copy.copy(case)
+        trial.growth_shift = shift
+        assert engine.run_case(trial).repivot_col == column, (shift, column)
+    return case
+
+
+def corner_variants(case):
+    """The corner case at the other shifts of its growth sweep."""
+    variants = []
+    for shift, column in case.sweep[1:]:
+        variant = copy.copy(case)
+        variant.name = f"corner_s{shift}"
+        variant.growth_shift = shift
+        variants.append(variant)
+    return variants
+
+
 def build_all():
     workload = workload_case()
     return [workload, banded_case(workload.order, workload.nonzeros), full_case(),
-            hazard_case(), repivot_case(), perr_case(), small_case()]
+            hazard_case(), repivot_case(), perr_case(), small_case()] + corner_family()
+
+
+def corner_family():
+    corner = corner_case()
+    return [corner] + corner_variants(corner)
 
 
 # -----------------------------------------------------------------------------

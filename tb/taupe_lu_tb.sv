@@ -36,6 +36,9 @@ module taupe_lu_tb;
   localparam logic [31:0] PROG_ERR      = 32'h10;
   localparam logic [31:0] STATUS_FLAGS  = 32'h1E;
 
+  // Refused accesses are answered by the AXI front end alone
+  localparam int FRONT_END_EDGES = 1;
+
   // BUSY ends within 8 cycles of the last factor, or 100 after a halt
   localparam int HALT_IDLE_EDGES = 100;
 
@@ -219,6 +222,8 @@ module taupe_lu_tb;
   logic [31:0]  r_data_fire     = '0;
   bit           axi_core_strict = 0;
   int           axi_core_low    = 0;
+  int           write_latency   = 0;
+  int           read_latency    = 0;
 
   // ---------------------------------------------------------------------------
   // Reset windows
@@ -554,8 +559,11 @@ module taupe_lu_tb;
     bit  w_done;
     bit  accepted_strict;
     int  accepted_low;
+    int  accept_tick;
     resp            = NO_RESPONSE;
     accepted_low    = 0;
+    accept_tick     = -1;
+    write_latency   = -1;
     aw_done         = 0;
     w_done          = 0;
     accepted_strict = 0;
@@ -579,6 +587,8 @@ module taupe_lu_tb;
         write_active = 0;
         return;
       end
+      if (bvalid_s && write_latency < 0 && accept_tick >= 0)
+        write_latency = ticks - accept_tick;
       if (b_fire) begin
         if (!(aw_done && w_done))
           fail($sformatf("write response at %h before address and data were taken", address));
@@ -596,6 +606,7 @@ module taupe_lu_tb;
       if ((aw_fire || w_fire) && aw_done && w_done) begin
         accepted_strict = axi_core_strict;
         accepted_low    = axi_core_low;
+        accept_tick     = ticks;
       end
       if (order == 1 && !w_done && !s_axi_wvalid && ticks >= gap)
         s_axi_wvalid = 1;
@@ -618,8 +629,11 @@ module taupe_lu_tb;
     bit ar_done;
     bit accepted_strict;
     int accepted_low;
+    int accept_tick;
     resp            = NO_RESPONSE;
     accepted_low    = 0;
+    accept_tick     = -1;
+    read_latency    = -1;
     data            = '0;
     ar_done         = 0;
     accepted_strict = 0;
@@ -640,6 +654,8 @@ module taupe_lu_tb;
         read_active = 0;
         return;
       end
+      if (rvalid_s && read_latency < 0 && accept_tick >= 0)
+        read_latency = ticks - accept_tick;
       if (r_fire) begin
         if (!ar_done)
           fail($sformatf("read data at %h before the address was taken", address));
@@ -649,6 +665,7 @@ module taupe_lu_tb;
       end
       if (ar_fire) begin
         ar_done         = 1;
+        accept_tick     = ticks;
         accepted_strict = axi_core_strict;
         accepted_low    = axi_core_low;
         s_axi_arvalid   = 0;
@@ -673,11 +690,14 @@ module taupe_lu_tb;
   endtask
 
   task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input int expected_resp,
-                              input string what, input logic [3:0] strobe = 4'hF);
+                              input string what, input logic [3:0] strobe = 4'hF, input bit front_end = 0);
     int resp;
     axi_write(address, data, resp, strobe);
     if (resp != expected_resp)
       fail($sformatf("%s: write %h at %h strobe %h got response %0d, expected %0d", what, data, address, strobe, resp, expected_resp));
+    if (front_end && write_latency > FRONT_END_EDGES)
+      fail($sformatf("%s: write at %h answered %0d clk_axi cycles after its handshake, at most %0d allowed",
+                     what, address, write_latency, FRONT_END_EDGES));
   endtask
 
   task automatic set_ctrl(input logic [31:0] value);
@@ -701,7 +721,7 @@ module taupe_lu_tb;
   endtask
 
   task automatic read_expect(input logic [15:0] address, input int expected_resp, input string what,
-                             input bit zero_data = 0);
+                             input bit zero_data = 0, input bit front_end = 0);
     logic [31:0] data;
     int          resp;
     axi_read(address, data, resp);
@@ -709,6 +729,9 @@ module taupe_lu_tb;
       fail($sformatf("%s: read at %h got response %0d, expected %0d", what, address, resp, expected_resp));
     if (zero_data && data != 0)
       fail($sformatf("%s: read at %h returned %h, expected 0", what, address, data));
+    if (front_end && read_latency > FRONT_END_EDGES)
+      fail($sformatf("%s: read at %h answered %0d clk_axi cycles after its handshake, at most %0d allowed",
+                     what, address, read_latency, FRONT_END_EDGES));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1278,6 +1301,38 @@ module taupe_lu_tb;
     factorize("repivot without interrupt", 0);
   endtask
 
+  // One matrix factored at every shift of its growth sweep. The variants
+  // differ only in GROWTH_SHIFT and the expected re-pivot column, so the
+  // program and pattern are written once.
+  task automatic test_corner();
+    logic [31:0] program_copy [0:OPS-1];
+    int          copy_count;
+    string       variants [4] = '{"corner_s6", "corner_s7", "corner_s8", "corner_s9"};
+
+    step = "special values, reciprocal rounding and growth at shift 5";
+    load_case("corner");
+    program_case();
+    verify_program("corner program");
+    factorize("corner");
+    $display("FIGURE cycles %0d", factorization_cycles());
+    copy_count = op_count;
+    for (int i = 0; i < op_count; i++)
+      program_copy[i] = ops[i];
+
+    foreach (variants[v]) begin
+      step = $sformatf("growth sweep, case %s", variants[v]);
+      load_case(variants[v]);
+      if (op_count != copy_count)
+        fail($sformatf("case %s has %0d operations, the corner program %0d", variants[v], op_count, copy_count));
+      for (int i = 0; i < op_count; i++)
+        if (ops[i] != program_copy[i])
+          fail($sformatf("case %s differs from the corner program at operation %0d", variants[v], i));
+      write_ok(GROWTH_SHIFT, meta[7]);
+      read_check(GROWTH_SHIFT, meta[7], "GROWTH_SHIFT", 32'h3F);
+      factorize(variants[v]);
+    end
+  endtask
+
   // Index of an operation at a column boundary, where every started column
   // has been scaled: the first one, or the one nearest the middle.
   function automatic int column_boundary(input bit first = 0);
@@ -1423,24 +1478,27 @@ module taupe_lu_tb;
     check_reset_values("after power-on");
 
     step = "unmapped addresses and pattern reads";
-    read_expect(16'hC01C, SLVERR, "unmapped read", 1);
-    read_expect(16'hC020, SLVERR, "unmapped read", 1);
-    read_expect(16'hC100, SLVERR, "unmapped read", 1);
-    read_expect(16'hD000, SLVERR, "unmapped read", 1);
-    read_expect(16'hFFFC, SLVERR, "unmapped read", 1);
-    write_expect(16'hC01C, 32'hFFFF_FFFF, SLVERR, "unmapped write");
-    write_expect(16'hC020, 32'hFFFF_FFFF, SLVERR, "unmapped write");
-    write_expect(16'hE000, 32'hFFFF_FFFF, SLVERR, "unmapped write");
-    read_expect(pattern_address(0, 0, 0, 0), SLVERR, "pattern read");
-    read_expect(pattern_address(3, 1, 255, 1), SLVERR, "pattern read");
-    read_expect(pattern_address(1, 0, 17, 1), SLVERR, "pattern read");
+    read_expect(16'hC01C, SLVERR, "unmapped read", 1, 1);
+    read_expect(16'hC020, SLVERR, "unmapped read", 1, 1);
+    read_expect(16'hC100, SLVERR, "unmapped read", 1, 1);
+    read_expect(16'hD000, SLVERR, "unmapped read", 1, 1);
+    read_expect(16'hFFFC, SLVERR, "unmapped read", 1, 1);
+    write_expect(16'hC01C, 32'hFFFF_FFFF, SLVERR, "unmapped write", 4'hF, 1);
+    write_expect(16'hC020, 32'hFFFF_FFFF, SLVERR, "unmapped write", 4'hF, 1);
+    write_expect(16'hE000, 32'hFFFF_FFFF, SLVERR, "unmapped write", 4'hF, 1);
+    write_expect(16'hFFFC, 32'hFFFF_FFFF, SLVERR, "unmapped write", 4'hF, 1);
+    read_expect(pattern_address(0, 0, 0, 0), SLVERR, "pattern read", 1, 1);
+    read_expect(pattern_address(3, 1, 255, 1), SLVERR, "pattern read", 1, 1);
+    read_expect(pattern_address(1, 0, 17, 1), SLVERR, "pattern read", 1, 1);
+    write_expect(CTRL, 32'h0, OKAY, "mapped write through the core");
+    read_expect(ID, OKAY, "mapped read through the core");
     check_reset_values("after unmapped writes");
 
     step = "partial strobes";
-    write_expect(GROWTH_SHIFT, 32'h11, SLVERR, "partial strobe", 4'h7);
-    write_expect(GROWTH_SHIFT, 32'h11, SLVERR, "partial strobe", 4'h1);
-    write_expect(GROWTH_SHIFT, 32'h11, SLVERR, "partial strobe", 4'h0);
-    write_expect(CTRL, IRQ_EN, SLVERR, "partial strobe", 4'hE);
+    write_expect(GROWTH_SHIFT, 32'h11, SLVERR, "partial strobe", 4'h7, 1);
+    write_expect(GROWTH_SHIFT, 32'h11, SLVERR, "partial strobe", 4'h1, 1);
+    write_expect(GROWTH_SHIFT, 32'h11, SLVERR, "partial strobe", 4'h0, 1);
+    write_expect(CTRL, IRQ_EN, SLVERR, "partial strobe", 4'hE, 1);
     read_check(GROWTH_SHIFT, GROWTH_RESET, "GROWTH_SHIFT after partial strobes", 32'h3F);
     read_check(CTRL, 0, "CTRL after partial strobes");
     stored = scratch_op(SCRATCH_OP);
@@ -1925,6 +1983,7 @@ module taupe_lu_tb;
       "full":         test_rate(case_name == "" ? "full" : case_name, "");
       "hazard":       test_hazard();
       "repivot":      test_repivot();
+      "corner":       test_corner();
       "perr":         test_perr();
       "backpressure": test_backpressure();
       "axi_errors":   test_axi_errors();
