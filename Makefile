@@ -1,0 +1,152 @@
+# -----------------------------------------------------------------------------
+# Makefile    Build of Taupe-LU, stage by stage per level
+# -----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD       := build
+THREADS     := 8
+FLOW_HOME   ?= /opt/orfs/flow
+VT_LIST     ?= L R
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS    := yosys -c
+
+export FLOW_HOME THREADS VT_LIST
+export BUILD_DIR := $(BUILD)
+export TMPDIR    := /tmp
+export YOSYS_MAX_THREADS := $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+PACKAGES     := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_lu_part  ?= $(PACKAGES) rtl/lu_part.sv $(sort $(wildcard rtl/lane_*.sv)) rtl/mem_val.sv rtl/mem_acc.sv
+RTL_taupe_lu ?= $(PACKAGES) rtl/taupe_lu.sv $(sort $(wildcard rtl/top_*.sv rtl/cell_*.sv)) rtl/mem_op.sv $(filter-out $(PACKAGES),$(RTL_lu_part))
+
+LIBRARY  := flow/lib/setup.tcl flow/lib/db.tcl
+SDC_lu_part  := $(wildcard constraints/lu_part/*.sdc)
+SDC_taupe_lu := $(wildcard constraints/taupe_lu/*.sdc)
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs or settings
+# changes. Its stamp holds their sha256, and later stages hash that stamp.
+SETTINGS = $(FLOW_HOME) $(THREADS) $(VT_LIST)
+
+# $(call stamped,level,stage,inputs,command)
+define stamped
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@inputs=$$(sha256sum $(3)) || { echo "$(1) $(2): an input is missing"; exit 1; }; \
+	sum=$$( { echo "$$inputs"; echo '$(SETTINGS)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ]; then \
+	    echo "$(1) $(2): inputs unchanged"; \
+	else \
+	    rm -f $@; echo "$(1) $(2): running, log in $(BUILD)/$(1)/logs/$(2).log"; \
+	    SECONDS=0; \
+	    export LEVEL=$(1) STAGE=$(2); ( $(4) ) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	    echo "$(1) $(2): done in $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	    echo "$$sum" > $@; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Stages of each level
+# -----------------------------------------------------------------------------
+
+STAGES := synth floorplan place cts route finish
+LEVELS := lu_part taupe_lu
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamped,$*,synth,$(RTL_$*) flow/lib/setup.tcl flow/lib/synth.tcl flow/$*/setup.tcl,RTL_FILES="$(RTL_$*)" $(YOSYS) flow/lib/synth.tcl)
+
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
+	$(call stamped,$*,floorplan,$< $(LIBRARY) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl $(SDC_$*) $(FLOOR_EXTRA_$*),$(OPENROAD) flow/lib/floorplan.tcl)
+
+$(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.stamp FORCE
+	$(call stamped,$*,place,$< $(LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$*/setup.tcl $(SDC_$*),$(OPENROAD) flow/lib/place.tcl)
+
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
+	$(call stamped,$*,cts,$< $(LIBRARY) flow/lib/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl $(SDC_$*),$(OPENROAD) flow/lib/cts.tcl)
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/cts.stamp FORCE
+	$(call stamped,$*,route,$< $(LIBRARY) flow/lib/route.tcl flow/$*/setup.tcl flow/$*/eco.tcl $(SDC_$*),$(OPENROAD) flow/lib/route.tcl)
+
+$(BUILD)/%/finish.stamp: $(BUILD)/%/route.stamp FORCE
+	$(call stamped,$*,finish,$< $(LIBRARY) flow/lib/finish.tcl flow/$*/setup.tcl $(SDC_$*),$(OPENROAD) flow/lib/finish.tcl)
+
+# The top floorplan reads the partition's abstract.
+FLOOR_EXTRA_taupe_lu := $(BUILD)/lu_part/abstract.stamp
+$(BUILD)/taupe_lu/floorplan.stamp: $(BUILD)/lu_part/abstract.stamp
+
+# Partition abstract: LEF with the bands open, Liberty a corner a session
+ABSTRACT_FROM ?= place
+$(BUILD)/lu_part/abstract.stamp: $(BUILD)/lu_part/$(ABSTRACT_FROM).stamp FORCE
+	$(call stamped,lu_part,abstract,$< $(LIBRARY) flow/lib/abstract.tcl $(SDC_lu_part),\
+	    for corner in ss ff; do CORNER=$$corner SOURCE=$(ABSTRACT_FROM) $(OPENROAD) flow/lib/abstract.tcl || exit 1; done)
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
+    $(eval .PHONY: $(level)-$(stage))\
+    $(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).stamp)))
+
+.PHONY: synth floorplan place cts route finish abstract
+synth:     lu_part-synth taupe_lu-synth
+floorplan: lu_part-floorplan taupe_lu-floorplan
+place:     lu_part-place taupe_lu-place
+cts:       lu_part-cts taupe_lu-cts
+route:     lu_part-route taupe_lu-route
+finish:    lu_part-finish taupe_lu-finish
+abstract:  $(BUILD)/lu_part/abstract.stamp
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+# make report LEVEL=lu_part STAGE=place MODE=func
+LEVEL ?= lu_part
+STAGE ?= place
+MODE  ?= func
+
+.PHONY: report image
+report: $(BUILD)/$(LEVEL)/$(STAGE).stamp
+	LEVEL=$(LEVEL) STAGE=$(STAGE) MODE=$(MODE) $(OPENROAD) flow/lib/report.tcl \
+	    > $(BUILD)/$(LEVEL)/logs/report_$(STAGE)_$(MODE).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(LEVEL)/logs/report_$(STAGE)_$(MODE).log; exit 1; }
+	@cat $(BUILD)/$(LEVEL)/reports/$(STAGE)_$(MODE).txt
+
+image: $(BUILD)/$(LEVEL)/$(STAGE).stamp
+	LEVEL=$(LEVEL) STAGE=$(STAGE) $(OPENROAD) flow/lib/image.tcl \
+	    > $(BUILD)/$(LEVEL)/logs/image_$(STAGE).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(LEVEL)/logs/image_$(STAGE).log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# CI flow check
+# -----------------------------------------------------------------------------
+
+# lu_part through global placement. Fails on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply pin.
+CI_DB  ?= $(BUILD)/lu_part/floorplan.odb
+CI_SDC ?= constraints/lu_part/flow.sdc
+CI_OUT ?= $(BUILD)/ci
+
+.PHONY: ci-place
+ci-place: $(BUILD)/lu_part/floorplan.stamp
+	@mkdir -p $(CI_OUT)
+	LEVEL=lu_part CI_DB=$(CI_DB) CI_SDC=$(CI_SDC) CI_OUT=$(CI_OUT) $(OPENROAD) flow/lib/ci_place.tcl \
+	    2>&1 | tee $(CI_OUT)/ci_place.log | grep -E "^(CI|Error)"
+
+# -----------------------------------------------------------------------------
+# Clean
+# -----------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) ci)
+
+include mk/project.mk

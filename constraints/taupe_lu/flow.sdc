@@ -1,0 +1,100 @@
+# -----------------------------------------------------------------------------
+# flow.sdc    taupe_lu flow constraints, test controls free
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clocks clk and clk_axi
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
+
+# s_axi_aclk is clk divided by two outside the block and rises with it, so
+# the pair is timed as related synchronous clocks and no group is set.
+create_clock -name clk_axi -period 2500 -waveform {0 1250} [get_ports s_axi_aclk]
+
+set_clock_uncertainty -setup 38 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The operation SRAMs have only a typical view, so they carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Values and factors on clk
+# -----------------------------------------------------------------------------
+
+set core [at_mean_arrival clk]
+
+set stream_in  [get_ports {val_valid val_last val_data[*] fac_ready}]
+set stream_out [get_ports {val_ready fac_valid fac_last fac_data[*]}]
+set_input_delay  {*}$core -max 560 $stream_in
+set_input_delay  {*}$core -min 0   $stream_in
+set_output_delay {*}$core -max 625 $stream_out
+set_output_delay {*}$core -min 0   $stream_out
+
+# -----------------------------------------------------------------------------
+# AXI4-Lite and interrupt on clk_axi
+# -----------------------------------------------------------------------------
+
+set axi [at_mean_arrival clk_axi]
+
+set axi_in  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq_repivot}]
+set_input_delay  {*}$axi -max 1000 $axi_in
+set_input_delay  {*}$axi -min 0    $axi_in
+set_output_delay {*}$axi -max 1000 $axi_out
+set_output_delay {*}$axi -min 0    $axi_out
+
+# -----------------------------------------------------------------------------
+# Scan ports on clk
+# -----------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 625 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$axi 0 [get_ports s_axi_aresetn]
+
+# Both reset ports are asynchronous and enter two-flop synchronizers, so
+# they keep a bound to the first stage and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+# Both reset ports are asynchronous, so they take no hold check.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# -----------------------------------------------------------------------------
+# Test controls on clk
+# -----------------------------------------------------------------------------
+
+set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+
+# test_mode and scan_en change only with the clocks stopped, so their setup
+# gets four cycles, which keeps their fanout out of repair. Shift paths
+# still see hold.
+set_multicycle_path 4 -setup -from [get_ports {test_mode scan_en}]
+# Hold stays at the launching edge for the four-cycle setup above.
+set_multicycle_path 3 -hold  -from [get_ports {test_mode scan_en}]

@@ -1,0 +1,85 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl    Power grid of a partition or of the top
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {![info exists partition]} {
+
+    # -------------------------------------------------------------------------
+    # Partition: rails, M5 and M6 straps, supply pins on M6
+    # -------------------------------------------------------------------------
+
+    define_pdn_grid -name core -voltage_domains CORE -pins {M6}
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+
+    # SRAM and regfile supply pins are M4 rows, crossed by dense M5 straps.
+    define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
+        -halo {2.0 2.0 2.0 2.0}
+    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+    add_pdn_connect -grid macros -layers {M4 M5}
+    add_pdn_connect -grid macros -layers {M5 M6}
+
+} else {
+
+    # -------------------------------------------------------------------------
+    # Top: rails and M5 and M6 straps in the logic, M7 to M9 over all
+    # -------------------------------------------------------------------------
+
+    define_pdn_grid -name core -voltage_domains CORE
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.0 -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing $bump_spacing -pitch $bump_pitch -offset $bump_offset
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    # V6 cuts must stand 45 nm apart, more than the default array gives.
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid core -layers {M7 M8}
+    # V8 cuts need a wider pitch, or the GDS wires check fails.
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+    # Partitions offer their M6 straps, joined from M7.
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
+        -halo {0.0 0.0 0.0 0.0}
+    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+    # Operation SRAMs: M5 straps over their M4 supply rows
+    define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names \
+        -halo {2.0 2.0 2.0 2.0}
+    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+    add_pdn_connect -grid macros -layers {M4 M5}
+    add_pdn_connect -grid macros -layers {M5 M6}
+
+    # The top's M6 straps stay out of the partitions' bands, which carry the
+    # row buses. Blockages over the partitions steer pdngen and go after it.
+    set steering {}
+    set m6 [[ord::get_db_tech] findLayer M6]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} continue
+        set box [$inst getBBox]
+        lappend steering [odb::dbObstruction_create [ord::get_db_block] $m6 \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+pdngen
+
+if {[info exists steering]} {
+    foreach obstruction $steering {
+        odb::dbObstruction_destroy $obstruction
+    }
+}

@@ -1,0 +1,95 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl    Top level taupe_lu die, partitions, band and pins
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Size from the partition abstract
+# -----------------------------------------------------------------------------
+
+lassign [master_size $partition] part_width part_height
+lassign [master_size fakeram7_256x256] sram_width sram_height
+
+set channel      10.0
+set halo         2.0
+set margin       4.32
+set band_height  [expr {$sram_height + 2 * $halo + 6.0}]
+set row_width    [expr {4 * $part_width + 3 * $channel}]
+set die_width    [expr {ceil(($row_width + 2 * $margin + 0.384) / 0.192) * 0.192}]
+set die_height   [expr {ceil(($band_height + $part_height + 2 * $margin) / 0.192) * 0.192}]
+
+puts "SIZE partition abstract    [format %.3f $part_width] x [format %.3f $part_height] um"
+puts "SIZE partition row         [format %.3f $row_width] um (four partitions, three channels of $channel um)"
+puts "SIZE south band            [format %.3f $band_height] um (operation SRAM of $sram_height um, halos, rows)"
+puts "SIZE die                   [format %.3f $die_width] x [format %.3f $die_height] um"
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# Partitions and operation SRAMs
+# -----------------------------------------------------------------------------
+
+# Partitions sit on the M5 and M6 track grid of the top, so that their
+# pins and the top's wires share tracks.
+proc on_grid {value rounding} {
+    return [expr {[tcl::mathfunc::$rounding [expr {$value / 0.192}]] * 0.192}]
+}
+
+set part_y [on_grid [expr {$die_height - $margin - $part_height}] floor]
+for {set q 0} {$q < 4} {incr q} {
+    set inst [$block findInst u_part$q]
+    set x [on_grid [expr {$margin + $q * ($part_width + $channel)}] ceil]
+    put_macro $inst $x $part_y R0
+
+    # Operation SRAM q under the east end of partition q, pins facing west.
+    # It keeps 10 um to the east, so the rows there still meet M5 straps.
+    set sram [lindex [find_macros fakeram7_256x256 *op_ram*] $q]
+    set sram_x [expr {$x + $part_width - 10.0 - $sram_width}]
+    set sram_y [expr {$margin + $halo}]
+    put_macro $sram [expr {round($sram_x / 0.054) * 0.054}] $sram_y R0
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Values west and factors east on M6, level with the south band
+set band_top [expr {$margin + $band_height}]
+set west [find_ports {val_*}]
+set east [find_ports {fac_*}]
+place_band_pins $west west [list [list $margin $band_top]] M6
+place_band_pins $east east [list [list $margin $band_top]] M6
+
+# AXI4-Lite, interrupt, clocks, resets and test on the south edge on M5
+set south [find_ports {s_axi_* irq_* clk rst_n test_mode scan_en scan_in* scan_out*}]
+place_south_pins $south [expr {$die_width / 2.0}] 0.384 M5
+
+# -----------------------------------------------------------------------------
+# Rows and taps
+# -----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x 1.0 -halo_width_y 1.0
+
+# -----------------------------------------------------------------------------
+# Bumps
+# -----------------------------------------------------------------------------
+
+# Each rail's bumps stand 50 um apart, VDD and VSS columns interleaved, with
+# an M9 strap under every column.
+set bump_pitch   50.0
+set bump_spacing [expr {$bump_pitch / 2.0 - 1.6}]
+set bump_offset  [expr {$bump_pitch / 4.0}]
+set file [open $out/reports/bumps.txt w]
+for {set x [expr {$bump_offset + 0.8}]} {$x < $die_width} {set x [expr {$x + $bump_pitch / 2.0}]} {
+    set net [expr {int(($x - $bump_offset) / ($bump_pitch / 2.0)) % 2 ? "VSS" : "VDD"}]
+    for {set y [expr {$bump_pitch / 2.0}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+        puts $file [format "%s M9 %8.3f %8.3f" $net $x $y]
+    }
+}
+close $file

@@ -1,0 +1,39 @@
+# -----------------------------------------------------------------------------
+# setup.tcl    Top level taupe_lu settings
+# -----------------------------------------------------------------------------
+
+set design       taupe_lu
+set partition    lu_part
+set macro_names  {fakeram7_256x256}
+foreach name $macro_names {
+    lappend macro_lefs $lef_dir/$name.lef
+    lappend macro_libs $lib_dir/$name.lib
+}
+
+# The partition's RTL names its own macros, known to synthesis only
+set elaboration_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib]
+
+# The partition enters as its abstract, one Liberty view per corner.
+lappend macro_lefs $build/lu_part/abstract/lu_part.lef
+set partition_libs [dict create \
+    ss $build/lu_part/abstract/lu_part_ss.lib \
+    ff $build/lu_part/abstract/lu_part_ff.lib]
+
+# Routing
+set signal_layers M2-M7
+set clock_layers  M4-M7
+set top_layer     M7
+
+# Constraints
+set flow_sdc   constraints/taupe_lu/flow.sdc
+set mode_sdc   {func constraints/taupe_lu/func.sdc capture constraints/taupe_lu/capture.sdc shift constraints/taupe_lu/shift.sdc}
+
+# Buffers placed by hand in the RTL, which carry the shift clocks
+set keep_cells {u_phase.g_phase*.u_buffer.u_buffer}
+
+# Scan
+set scan_chains  8
+set scan_enable  scan_en
+set scan_tail    u_part0
+# Synchronizers and the phase generator stay plain.
+set scan_exclude {*u_sync* *u_phase*}
