@@ -53,3 +53,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# The top takes 875 ps of each boundary path, 70% of the cycle, for its own
+# register and up to 500 um of repeated wire along the row.
+[[timing.port]]
+name      = "*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.875]
+output_ns = [0.0, 0.875]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
