@@ -66,7 +66,7 @@ run records.
      - The phase generator is idle with all phases low until the
        synchronized scan_en rises, so phase 0 gives the first edge. Lockup
        latches take the launching side's muxed clock. Extended by SR-3.
-     - ``scripts/scan_shift.sh``
+     - the scan shift test through every chain, not written yet
    * - DR-07
      - A synchronously reset val_ready stays high for part of a cycle after
        rst_n falls, so a beat is accepted and then discarded.
@@ -120,7 +120,7 @@ run records.
      - medium
      - Six bands of about 10 um, regfiles between bands, bumps fed over their
        pad footprint.
-     - ``scripts/ir_both_loads.tcl``, sign-off IR at both levels
+     - sign-off IR at both levels and the IR script at both loads, not run yet
    * - DR-14
      - With every partition pin on the south edge, the row buses cannot use
        the M6 bands.
@@ -153,14 +153,15 @@ disposition are listed below.
        it, column maxima are queued per lane, the sequencer limits the open
        pivots to PIVOT_LIMIT = 4, and scales follow pivot order as a program
        rule.
-     - ``bench run test=hazard``
+     - ``bench run test=hazard``, ``bench run test=corner``
    * - SR-2
      - A bank reused by the next column could still receive a late
        accumulator write or a forwarded value of the previous column.
      - high
      - Fixed. A bank is freed only after the drain, once all queued writes
        and forwarding entries of that bank are done.
-     - ``bench run test=hazard``
+     - ``bench run test=hazard``. The mutation run shows that no case yet
+       reads a slot whose value is still in flight (runs/mutants.rst)
    * - SR-3
      - One shift phase was always high, so scan_en could never be switched
        safely. Stopping clk froze a high phase, and its falling edge later
@@ -169,7 +170,7 @@ disposition are listed below.
      - Fixed. The generator finishes the phases in flight after scan_en
        falls. The mux select, a register on the falling edge of clk,
        switches only with all phases low.
-     - ``scripts/scan_shift.sh``, not yet run
+     - the scan shift test through every chain, which is not written yet
    * - SR-4
      - Handshake outputs gated by the asynchronous reset drove untimed edges
        into neighbours that were still running.

@@ -30,7 +30,8 @@ most. It is planned at 16 and accepted from 8 to 24. At the first synthesis
 the depth is set to the value that brings the partition nearest 28,000 cells
 among the depths that still reach 3.2 in the performance model. If the
 partition is then still far from 28,000 cells, the planned size is corrected.
-It is never padded, and no function is cut.
+It is never padded, and no function is cut. Section 15.4 gives the sizes of
+the first synthesis, which replace the plan.
 
 The main parameters are given in the following table.
 
@@ -671,8 +672,10 @@ total                                       649
 
 The cut uses 649 of 927 tracks (70%). The factor FIFOs of the top sit at the
 east end of the row. The row-bus pins of a partition are on its west and east
-edges on M6 inside the bands. The pivot, crossbar send and take, credit,
-status, clock, reset and test pins are on the south edge on M5, which has
+edges on M6 inside the bands. The operation, load and crossbar pins are on
+the west edge, which the crossbar and sequencer face, and the factor pins on
+the east edge. The pivot, status, clock, reset and test pins are on the
+south edge on M5, which has
 118 um / 0.048 um = 2,458 tracks for about 290 pins.
 
 15.3 Die
@@ -696,6 +699,38 @@ die height                                       300 um
 
 The south band is set by the op SRAM height and not by its 13,000 cells,
 which need about 1,640 um2.
+
+15.4 Sizes after the first synthesis
+------------------------------------
+
+The first synthesis at the slow corner (LVT and RVT, no SLVT) gives the
+sizes below. They replace the plan of Section 1. The partition is 65% over
+its plan. The multiply-subtract alone is about 17,400 cells, and the
+registered ports (480 input bits), the factor queue and the write buffer take
+most of the rest. The top is 2.8 times its plan, mostly in the queues whose
+depths the credit counts fix (pivot unit 16,500 cells, factor queues 8,000).
+
+===================================  ================  ================
+Figure                               lu_part           taupe_lu
+===================================  ================  ================
+planned cells                        28,000            13,000
+synthesized cells                    46,071            36,092
+flops                                6,422             6,534
+whole block, 4 x lu_part + taupe_lu  220,376
+die                                  151.4 x 179.3 um  644.5 x 282.0 um
+===================================  ================  ================
+
+The partition width follows from its 53% sizing: (5,932 um2 of cells +
+468 um2 of scan growth) x 1.032 for repair and taps, plus 7,584 um2 of
+macros, over 0.53 gives 26,772 um2 of core, or 150.3 um at 178.2 um of
+height. The top row is 4 x 151.4 + 3 x 10 um = 635.4 um.
+
+``FWD_DEPTH`` stays at 16. No depth reaches 3.2 in the performance model,
+where every depth gives the same rate. A scratch bench of the partition
+alone, which is not kept in the repository, ran about 17% slower at depth 8
+than at 16 on its longest case, and 24 was no faster than 16, so 16 is the
+smallest depth without a loss. The top-level bench was not run at other
+depths. Depth 8 would save about 2,700 cells.
 
 16. Power grid
 ==============
