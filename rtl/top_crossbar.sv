@@ -47,12 +47,8 @@ module top_crossbar (
       end
     end
 
-    // The register follows the lane's output while it is free, so the far
-    // tx_valid does not have to reach 64 load enables in one cycle. A send
-    // only comes after the credit, when no lane is pending, so the value
-    // that arrives with tx_valid is the one held.
     always_ff @(posedge clk) begin
-      if (pending[s] == 4'd0) begin
+      if (tx_valid[s]) begin
         source_value[s] <= tx_data[s];
       end
     end

@@ -28,7 +28,9 @@ module top_fifo #(
   assign empty   = (count == '0);
   assign full    = (count == (PW + 1)'(DEPTH));
   assign do_pop  = pop && !empty;
-  assign do_push = push && (!full || do_pop);
+  // Every user bounds its pushes by credits or a registered ready, so a
+  // push never meets a full FIFO and the pop stays off the write path.
+  assign do_push = push && !full;
   assign head    = store[read_ptr];
 
   // Pointers
