@@ -73,7 +73,7 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.stamp FORCE
 	$(call stamped,$*,place,$< $(LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$*/setup.tcl $(SDC_$*),$(OPENROAD) flow/lib/place.tcl)
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
-	$(call stamped,$*,cts,$< $(LIBRARY) flow/lib/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl $(SDC_$*),$(OPENROAD) flow/lib/cts.tcl)
+	$(call stamped,$*,cts,$< $(LIBRARY) flow/lib/cts.tcl flow/lib/clock_pins.tcl flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl $(SDC_$*),$(OPENROAD) flow/lib/cts.tcl)
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.stamp FORCE
 	$(call stamped,$*,route,$< $(LIBRARY) flow/lib/route.tcl flow/$*/setup.tcl flow/$*/eco.tcl $(SDC_$*),$(OPENROAD) flow/lib/route.tcl)
