@@ -110,5 +110,11 @@ The design is not signed off. Every open check has a row in
   overwrote part of a combinational word. The RTL avoids the construct
   (rtl/top_regs.sv).
 
+* The locked limits set the planned size (`cells`) to 56,000 for the
+  partition and 26,000 for the top, twice the specification's 28,000 and
+  13,000. The size check then allows 1.5 times those figures. The
+  specification's figures remain the project's targets (design review,
+  DR-09), and the synthesized sizes are reported against them above.
+
 CI takes about 18 minutes on this machine, most of it in the two mutation
 runs.
