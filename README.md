@@ -103,9 +103,9 @@ The design is not signed off. Every open check has a row in
   are not done. The Makefile has the stage targets, but `cts`, `route` and
   `finish` have not been run, and `make signoff` does not exist yet.
 * The project's own scripts for scan shift, flat timing, skew and IR at
-  both loads are not written. `scripts/reset_x.sh` and
-  `scripts/slvt_share.py` exist and have not yet passed on the final
-  netlists.
+  both loads are not written. `scripts/reset_x.sh` passes on the
+  synthesized netlists and `scripts/slvt_share.py` on the placed ones (0%
+  SLVT); neither has run on final netlists.
 * Yosys, as read_slang hands it the RTL, dropped a variable part-select that
   overwrote part of a combinational word. The RTL avoids the construct
   (rtl/top_regs.sv).
