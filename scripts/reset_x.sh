@@ -37,9 +37,8 @@ fail() {
 # Tools and models
 # -----------------------------------------------------------------------------
 
-cell_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+source scripts/netlist_models.sh
 cell_files=$(ls "$cell_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null)
-macro_files=$(ls tb/macros/*.v 2>/dev/null)
 if ! command -v iverilog >/dev/null || ! command -v vvp >/dev/null; then
     echo "FAIL iverilog or vvp not on PATH"
     echo "RESET_X FAIL"
@@ -51,37 +50,12 @@ if [ "$(echo "$cell_files" | wc -w)" -ne 5 ] || [ -z "$macro_files" ]; then
     exit 1
 fi
 
-# The kit models only the RVT flavor. LVT and SLVT cells share its function,
-# so their modules are renamed copies, without the primitives a second time.
 flavors="$work/cells_flavors.v"
-: >"$flavors"
-for suffix in L SL; do
-    awk '/^primitive/ { skip = 1 } skip == 0 { print } /^endprimitive/ { skip = 0 }' $cell_files |
-        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" >>"$flavors"
-done
+flavor_copies $cell_files >"$flavors"
 
 # -----------------------------------------------------------------------------
 # One level
 # -----------------------------------------------------------------------------
-
-# Copy of a netlist without the modules that other sources define, such as
-# the blackbox stubs that synthesis writes for macros and partitions. Fill,
-# decap and tap cells of a layout netlist have no pins and no model.
-strip_modules() {
-    local netlist=$1 copy=$2
-    shift 2
-    awk -v names="$*" '
-        BEGIN { count = split(names, list, " "); for (i = 1; i <= count; i++) drop[list[i]] = 1 }
-        /^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$/ { next }
-        /^module / { name = $2; sub(/\(.*/, "", name); skip = (name in drop) }
-        skip == 0 { print }
-        /^endmodule/ { skip = 0 }
-    ' "$netlist" >"$copy"
-}
-
-module_names() {
-    sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$@"
-}
 
 run_level() {
     local level=$1 netlist=$2

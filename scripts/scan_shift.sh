@@ -42,10 +42,9 @@ fail() {
 # Tools and models
 # -----------------------------------------------------------------------------
 
-cell_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+source scripts/netlist_models.sh
 cell_files=$(ls "$cell_dir"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$cell_dir"/empty.v 2>/dev/null)
 seq_file=$(ls "$cell_dir"/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null)
-macro_files=$(ls tb/macros/*.v 2>/dev/null)
 for tool in verilator python3 timeout; do
     if ! command -v "$tool" >/dev/null; then
         echo "FAIL $tool not on PATH"
@@ -76,35 +75,13 @@ if grep -qE '^\s*altos_(dff|latch) \(' "$models/cells_seq.v"; then
     exit 1
 fi
 
-# The kit models only the RVT flavor. LVT and SLVT cells share its function,
-# so their modules are renamed copies, without the primitives a second time.
 cells="$models/cells.v"
 cat $cell_files "$models/cells_seq.v" >"$cells"
-for suffix in L SL; do
-    awk '/^primitive/ { skip = 1 } skip == 0 { print } /^endprimitive/ { skip = 0 }' $cell_files "$models/cells_seq.v" |
-        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$suffix/g" >>"$cells"
-done
+flavor_copies $cell_files "$models/cells_seq.v" >>"$cells"
 
 # -----------------------------------------------------------------------------
 # Netlists
 # -----------------------------------------------------------------------------
-
-# Copy of a netlist without the modules that other sources define, such as
-# the blackbox stubs that synthesis writes for macros and partitions
-strip_modules() {
-    local netlist=$1 copy=$2
-    shift 2
-    awk -v names="$*" '
-        BEGIN { count = split(names, list, " "); for (i = 1; i <= count; i++) drop[list[i]] = 1 }
-        /^module / { name = $2; sub(/\(.*/, "", name); skip = (name in drop) }
-        skip == 0 { print }
-        /^endmodule/ { skip = 0 }
-    ' "$netlist" >"$copy"
-}
-
-module_names() {
-    sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$@"
-}
 
 # The stitcher names each scan enable buffer after its own output net.
 # Verilog keeps nets and instances in one name space and Verilator rejects
