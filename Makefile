@@ -101,7 +101,7 @@ $(BUILD)/taupe_lu/finish.stamp: $(BUILD)/lu_part/finish.stamp
 # Bump sites on the top's M9 straps, the sign-off's power sources
 $(BUILD)/taupe_lu/bumps.stamp: $(BUILD)/taupe_lu/floorplan.stamp FORCE
 	$(call stamped,taupe_lu,bumps,$< flow/lib/setup.tcl flow/taupe_lu/bumps.tcl scripts/bump_sources.py,\
-	    $(OPENROAD) flow/taupe_lu/bumps.tcl && $(PYTHON_EXE) scripts/bump_sources.py $(BUILD)/taupe_lu/reports/bumps.txt $(BUILD)/taupe_lu/power.toml)
+	    $(OPENROAD) flow/taupe_lu/bumps.tcl && $(PYTHON_EXE) scripts/bump_sources.py $(BUILD)/taupe_lu/reports/bump_straps.txt $(BUILD)/taupe_lu/power.toml)
 
 # The committed sources must match the floorplan's.
 .PHONY: power-sources

@@ -192,8 +192,9 @@ disposition are listed below.
 3. Findings from layout
 =======================
 
-The top's first global routes showed a fault in the floorplan plan. The
-finding and its disposition are listed below.
+The top's first global routes and the top's grid showed faults in the
+floorplan and power plans. The findings and their dispositions are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,29 @@ finding and its disposition are listed below.
        The pin plan of DR-14 and the band plan of DR-13 stand.
      - runs/routing.rst, section 3 (T9, T10); the top's full route is not
        run yet
+   * - LR-2
+     - The south band was planned as the operation SRAM's height with halos
+       and 6 um of rows. An SRAM blocks M1 to M4, so every top net that
+       crosses an SRAM's x range in the band had 8 um of M2 and M4 above it
+       and M6 over it. About 1,800 nets crossed the SRAM of u_part1, near
+       the middle of the row, and a short global route after the tree
+       overflowed by 3,716, most of it there.
+     - high
+     - Changed. The band keeps 14 um of rows above the SRAMs (102 um, die
+       289.9 um high). The SRAMs stay under the east ends of their
+       partitions, pins facing west. Moving the two inner SRAMs to the outer
+       ends of their partitions did not help at the old height.
+     - runs/routing.rst, section 3 (T12)
+   * - LR-3
+     - The top's M8 and M9 straps were planned as one 1.6 um strap a rail,
+       and the rules allow 2 um at most (M8.W.5, M9.W.5). M9 is thin, and an
+       estimate puts the drop of a rail fed by bump rows 100 um apart at
+       about 3% on such a strap alone. The project's IR script read 4.89%
+       (VDD) and 5.80% (VSS) on the placed top at 1.25 times the load,
+       against a share of 2.25%. The bump rows also gave VDD three rows and
+       VSS two.
+     - high
+     - Changed. Each rail takes five M9 straps and two M8 straps of 2 um at
+       a 5 um step, and each bump pad covers a group of five. The bump rows
+       fill the strap span (six rows, three for each rail).
+     - sign-off ir on the top; the project's IR script at both loads

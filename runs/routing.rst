@@ -115,3 +115,47 @@ ones in the south band over the operation SRAMs of u_part1 and u_part2
 (x = 280 to 320 um and 440 to 480 um), where M2 and M4 are blocked, and
 most of the vertical ones over the east half of u_part2 (M7). The band
 crossings are gone.
+
+4. The south band
+=================
+
+After the split, most of the overflow lay over the operation SRAMs. An SRAM
+blocks M1 to M4, and the band held only 6 um of rows above it, so the top's
+nets that cross an SRAM's x range had M2 and M4 there and M6 over it. The
+global route guides of T11 counted about 1,800 nets across the SRAM of
+u_part1, which stands near the middle of the row, and up to 4,700 across
+the middle of the band.
+
+Four floorplans were placed, built to the tree and routed for two
+iterations (4 threads, the partition abstract of S3, runs T12a to T12d).
+Slack is estimated after the tree's repair.
+
+=======  ==============================================  ========  ======  ======
+Run      Floorplan                                       Overflow  WNS ps  Hold ps
+=======  ==============================================  ========  ======  ======
+T11      SRAMs at the east ends, band 94 um              3,716     -50.4   +8.3
+T12a     SRAMs of u_part0 and u_part1 at the west ends   4,450     -17.0   +6.5
+T12b     as T12a, band 102 um                            945       -7.4    -16.3
+T12c     SRAMs at the east ends, band 102 um             1,086     +0.4    +7.9
+T12d     as T12c, split buffers fixed in blocks          2,492     +0.4    +8.7
+=======  ==============================================  ========  ======  ======
+
+The band height decides it. Moving the inner SRAMs to the outer ends of
+their partitions moved the overflow to the SRAM of u_part2 and did not
+lower it. T12c keeps the plan's SRAM places, and its wires are 4% shorter
+than T12b's (1,318,110 um against 1,372,899 um), so the band now keeps
+14 um of rows above the SRAMs and the die grows from 282.0 um to 289.9 um.
+
+T12b first read -169.0 ps of hold, on scan paths from the top's clk
+registers into the AXI bridge. The balancing of clk_axi to clk had taken
+its step from the first delay buffer and added 34 at once, which put
+clk_axi 145 ps past its target. Each round now adds two thirds of the
+buffers still missing at the mean step so far (28 buffers, 0.8 ps off),
+and T12b's figures above are from that rebuild.
+
+Of T12c's 1,086 overflows, 266 came from one net: a repair buffer chain
+on a shared bus between the split buffers of u_part1 and u_part2, which the
+placer had put up their channels at the same height, so the chain crossed
+u_part1 between two bands. T12d placed each partition's split buffers in a
+block at the top of the band under its west edge, and the bottoms of the
+channels then overflowed instead.

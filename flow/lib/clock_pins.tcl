@@ -126,22 +126,23 @@ proc write_register_latency {clock file} {
 # -----------------------------------------------------------------------------
 
 # Delay buffers in series ahead of the loads of a net, or of one load pin,
-# until the measured latency reaches the target at the slow corner. The
-# first buffer gives the step, then the rest go in at once and one more is
-# added while the latency stays short.
+# until the measured latency reaches the target at the slow corner. Each
+# round adds two thirds of the buffers still missing at the mean step so
+# far, because the first buffer's step once was too small and 34 buffers
+# put clk_axi 145 ps past its target.
 proc delay_until {net load location measure target label} {
     global vt_main
     set buffer [lindex [get_lib_cells */BUFx4_ASAP7_75t_$vt_main] 0]
     set before [uplevel #0 $measure]
     set added 0
-    set step 0.0
-    while {$added < 40} {
+    while {$added < 60} {
         set now [uplevel #0 $measure]
         if {$now >= $target - 8.0} break
-        if {$added == 1} {
-            set step [expr {max(5.0, $now - $before)}]
+        set count 1
+        if {$added > 0} {
+            set step  [expr {max(5.0, ($now - $before) / $added)}]
+            set count [expr {max(1, int(0.67 * ($target - $now) / $step))}]
         }
-        set count [expr {$added == 1 ? max(1, int(0.8 * ($target - $now) / $step)) : 1}]
         for {set k 0} {$k < $count} {incr k} {
             set name clkbuf_delay_${label}_$added
             if {$load eq ""} {

@@ -45,8 +45,14 @@ if {![info exists partition]} {
     add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.0 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 6.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing $bump_spacing -pitch $bump_pitch -offset $bump_offset
+    # M8 and M9 are 2 um wide at most, so each rail takes a group of straps
+    # there, and each bump pad covers an M9 group.
+    foreach offset $mesh_offsets {
+        add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $offset
+    }
+    foreach offset $bump_offsets {
+        add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $bump_spacing -pitch $bump_pitch -offset $offset
+    }
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}

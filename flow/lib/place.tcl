@@ -42,7 +42,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_last_gasp
 stage_time $level/repair_timing $start
 
 # Legal placement
-detailed_placement
+# A top cell that global placement leaves over a partition can lie more
+# than the default 27 um from a free site (DPL-0036).
+detailed_placement -max_displacement {1000 200}
 optimize_mirroring
 check_placement -verbose
 

@@ -16,11 +16,13 @@ lassign [master_size fakeram7_256x256] sram_width sram_height
 # stand between the partitions and at both ends of the row. Without the end
 # channels the west pins of u_part0 and the east pins of u_part3 had no way
 # in but the bands across the partitions, and global routing overflowed
-# over all four (75,053 in all).
+# over all four (75,053 in all). The south band keeps 14 um of rows above
+# the operation SRAMs. With 6 um, the top's nets that cross an SRAM had
+# only M2 and M4 there and overflowed them (3,716 overflows in all).
 set channel      11.5
 set halo         2.0
 set margin       4.32
-set band_height  [expr {$sram_height + 2 * $halo + 6.0}]
+set band_height  [expr {$sram_height + 2 * $halo + 14.0}]
 set row_width    [expr {4 * $part_width + 5 * $channel}]
 set die_width    [expr {ceil(($row_width + 2 * $margin + 0.384) / 0.192) * 0.192}]
 set die_height   [expr {ceil(($band_height + $part_height + 2 * $margin) / 0.192) * 0.192}]
@@ -123,8 +125,19 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Bumps
 # -----------------------------------------------------------------------------
 
-# M9 strap pairs repeat at the bump pitch. flow/taupe_lu/bumps.tcl places
-# the bump sites on them.
+# M9 strap groups repeat at the bump pitch, VSS half a pitch east of VDD.
+# flow/taupe_lu/bumps.tcl places the bump sites on them. Each rail takes
+# five M9 straps and two M8 straps, 2 um wide (the widest that the rules
+# allow) at a 5 um step. pdngen drops straps of one net closer than that.
+set strap_width  2.0
+set strap_step   5.0
+set bump_straps  5
 set bump_pitch   50.0
-set bump_spacing [expr {$bump_pitch / 2.0 - 1.6}]
-set bump_offset  [expr {$bump_pitch / 4.0}]
+set bump_spacing [expr {$bump_pitch / 2.0 - $strap_width}]
+set bump_offsets {}
+for {set k 0} {$k < $bump_straps} {incr k} {
+    lappend bump_offsets [expr {$bump_pitch / 4.0 + ($k - ($bump_straps - 1) / 2.0) * $strap_step}]
+}
+set mesh_pitch   25.0
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $strap_width}]
+set mesh_offsets [list 5.0 [expr {5.0 + $strap_step}]]
