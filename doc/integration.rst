@@ -192,7 +192,10 @@ scan_en rises only while clk is stopped low after a capture, and the first
 two clk edges then shift on the functional tree, so every unload begins with
 two shift cycles on clk. s_axi_aclk must pulse with clk for those two edges,
 or the AXI4-Lite registers of the top segment shift one bit less than the
-rest of their chain. scan_en falls in the first clk cycle of the last shift
+rest of their chain. s_axi_aclk must also be low at both falling clk edges
+at which the select switches. A testbench run with s_axi_aclk at half of
+clk found it high at the select-off edge, and the clk_axi mux then gave
+one more rising edge as scan_en fell. scan_en falls in the first clk cycle of the last shift
 period, and clk stops low at the falling edge at which the select clears,
 between 4 and 8 clk cycles later. Both switches were simulated by
 ``scripts/scan_shift.sh`` on the placed top, where the top segment first

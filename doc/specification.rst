@@ -553,7 +553,9 @@ phases are low within 8 clk cycles. The clock mux select (shift) is a register
 on the falling edge of clk. It turns on when the synchronized scan_en is 1 and
 the generator is idle, and turns off when the synchronized scan_en is 0 and
 every phase is low. Either switch therefore happens with clk low and all
-phases low, so the mux never cuts or adds a pulse.
+phases low, so the clk mux never cuts or adds a pulse. The clk_axi mux
+switches at the same edges and adds a rising edge if s_axi_aclk is high
+there, so s_axi_aclk must be low at both switches.
 
 13.3 Mode-switch sequence
 -------------------------
@@ -698,7 +700,9 @@ die height                                       300 um
 ===============================================  ======
 
 The south band is set by the op SRAM height and not by its 13,000 cells,
-which need about 1,640 um2.
+which need about 1,640 um2. The layout keeps 14 um of rows above the op
+SRAMs, because the top's nets that cross an SRAM found too little M2 and
+M4 over it (Section 15.4).
 
 15.4 Sizes after the first synthesis
 ------------------------------------
@@ -717,13 +721,16 @@ planned cells                        28,000            13,000
 synthesized cells                    46,071            36,092
 flops                                6,422             6,534
 whole block, 4 x lu_part + taupe_lu  220,376
-die                                  151.4 x 179.3 um  644.5 x 282.0 um
+die                                  151.4 x 179.3 um  672.0 x 289.9 um
 ===================================  ================  ================
 
 The partition width follows from its 53% sizing: (5,932 um2 of cells +
 468 um2 of scan growth) x 1.032 for repair and taps, plus 7,584 um2 of
 macros, over 0.53 gives 26,772 um2 of core, or 150.3 um at 178.2 um of
-height. The top row is 4 x 151.4 + 3 x 10 um = 635.4 um.
+height. The top row is 4 x 151.4 + 5 x 11.5 um = 662.9 um, with channels
+at both ends of the row. The top's height is the partition's 179.3 um, a
+south band of 102 um (op SRAM 84 um, 2 x 2 um halo, 14 um of rows) and
+2 x 4.32 um of core margin.
 
 ``FWD_DEPTH`` stays at 16. No depth reaches 3.2 in the performance model,
 where every depth gives the same rate. A scratch bench of the partition

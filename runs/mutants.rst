@@ -83,11 +83,25 @@ Pattern words are written in order of their first half, so a half that the
 staging register already holds is not written again. The twelve runs now
 simulate 489 us against 586 us before.
 
+A shift-mode window follows in the same run (commit after f3eeb71). With
+test_mode and scan_en high, the bench drives AXI traffic, reset pulses and
+random scan data on the staggered phase clocks and checks only clocking:
+the core and AXI outputs may move only on their functional edges and on
+clk_shift0, and scan_out only on the functional edges and clk_shift3. It
+checks no functional result there, because the stitched netlist shifts in
+that window. After it, both resets must act on the first capture edge, the
+reset values and the cycle count must match functional mode, and the end
+program must run in capture and in functional mode. The run passed on the
+RTL and, as a development run outside the sign-off, on the top's stitched
+clock-tree netlist with the partition's routed netlist from four starts.
+A first version that also checked AXI results in the window caught 26 of
+30 but failed on the stitched netlist, so it was not kept.
+
 The report lines of the last runs are the following.
 
 .. code-block:: text
 
-   taupe_lu  fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
+   taupe_lu  fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
              control: 16 of 20 caught
    lu_part   all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
              control pass 70 % (at least 70), 14 of 20 caught
@@ -97,7 +111,7 @@ The figures before and after this change are given in the following table.
 =========  ==========  ==========  ==============  ==============
 Level      All before  All after   Control before  Control after
 =========  ==========  ==========  ==============  ==============
-taupe_lu   22          22          14              16
+taupe_lu   22          23          14              16
 lu_part    22          26          14              14
 =========  ==========  ==========  ==============  ==============
 
@@ -110,14 +124,13 @@ still open.
 ==============================================  ================================================
 Mutant                                          Reason it survives
 ==============================================  ================================================
-cell_clock_mux.sv:22, cell_sync_flop.sv:20,     Shift-mode clocking. The RTL has no scan
-top_phase.sv:37, cell_clock_buffer.sv:10        chains, and every scanned register of the
-                                                netlist shifts in shift mode, so no bench run
-                                                can judge the design across a shift. The
-                                                unclocked synchronizer stage holds 0 from the
-                                                all-ones start, so shift mode never starts.
-                                                The scan shift test on the netlist is the
-                                                check, and it is not written.
+cell_clock_mux.sv:22 (phase 3 stuck at          Each removes shift edges only. The bench
+the mux of u_part3), top_phase.sv:37            forbids outputs to move on a wrong edge, but
+(phase count compare),                          cannot require a move in the shift window
+cell_clock_buffer.sv:10 (phase 1 low)           that the stitched netlist would also make.
+                                                The scan shift test through every chain on
+                                                the top's final netlist is the check, and it
+                                                has not run, because the top is not routed.
 lane_agen.sv:488 (RV register loaded in a       The RV register is read only in the cycle
 stall)                                          after it loaded without a stall, or by the
                                                 skid register in the first stall cycle, so the

@@ -14,31 +14,36 @@ runs of 2026-12-24 (P4 on) are given with propagated clocks after the tree;
 their hold is the worst of both corners after repair, and the routed and
 signed-off rows are from the sign-off command's own extraction.
 
-===  ========  =====  ==========  ======  ========  =======  ========  ===  ======
-Run  Level     Stage  Commit      WNS ps  TNS ps    Hold ps  Overflow  DRC  Cells
-===  ========  =====  ==========  ======  ========  =======  ========  ===  ======
-P1   lu_part   place  early       +14.1   0         -13.9    n/a       n/a  49,732
-P2   lu_part   place  early       +3.3    0         n/a      n/a       n/a  45,180
-P3   lu_part   place  df2a7e5     -7.3    -17.7     -14.1    n/a       n/a  46,071
-T1   taupe_lu  place  early       -203.8  -185,658  n/a      n/a       n/a  36,012
-T2   taupe_lu  place  5f987c2     -144.3  -9,642    n/a      n/a       n/a  n/a
-T3   taupe_lu  place  df2a7e5     -107.2  -1,238    +4.1     n/a       n/a  36,092
-T4   taupe_lu  place  ff1316f     -268.8  -19,330   +7.9     n/a       n/a  35,699
-T5   taupe_lu  place  1dbddd6     -137.9  -390.1    +10.5    n/a       n/a  35,764
-C1   lu_part   cts    83efa6f     +10.5   0         +14.8    n/a       n/a  46,071
-R1   lu_part   route  ced123b     n/a     n/a       n/a      0         stop 46,071
-R4   lu_part   route  128a409     n/a     n/a       n/a      0         0    46,071
-S1   lu_part   sign   b84c0d1     +9.2    0         +9.2     0         0    46,071
-S2   lu_part   sign   b84c0d1     -0.1    -0.1      +9.2     0         0    46,071
-S3   lu_part   sign   68d0202     +31.8   0         +9.2     0         0    46,071
-S4   lu_part   sign   18385a5     +19.0   0         +7.6     0         0    46,071
-T6   taupe_lu  cts    2f31a4a     -252.7  n/a       +11.8    75,053    n/a  35,764
-T7   taupe_lu  place  b84c0d1     +32.3   0         n/a      n/a       n/a  35,764
-T8   taupe_lu  cts    b84c0d1     -38.4   n/a       -45.3    103,693   n/a  35,764
-T9   taupe_lu  place  18385a5-   +2.8    n/a       n/a      41,680    n/a  35,764
-T10  taupe_lu  place  18385a5     -228.7  n/a       n/a      4,504     n/a  35,764
-T11  taupe_lu  cts    18385a5     -50.4   n/a       +8.3     3,716     n/a  35,764
-===  ========  =====  ==========  ======  ========  =======  ========  ===  ======
+====  ========  =====  ==========  ======  ========  =======  ========  ====  ======
+Run   Level     Stage  Commit      WNS ps  TNS ps    Hold ps  Overflow  DRC   Cells
+====  ========  =====  ==========  ======  ========  =======  ========  ====  ======
+P1    lu_part   place  early       +14.1   0         -13.9    n/a       n/a   49,732
+P2    lu_part   place  early       +3.3    0         n/a      n/a       n/a   45,180
+P3    lu_part   place  df2a7e5     -7.3    -17.7     -14.1    n/a       n/a   46,071
+T1    taupe_lu  place  early       -203.8  -185,658  n/a      n/a       n/a   36,012
+T2    taupe_lu  place  5f987c2     -144.3  -9,642    n/a      n/a       n/a   n/a
+T3    taupe_lu  place  df2a7e5     -107.2  -1,238    +4.1     n/a       n/a   36,092
+T4    taupe_lu  place  ff1316f     -268.8  -19,330   +7.9     n/a       n/a   35,699
+T5    taupe_lu  place  1dbddd6     -137.9  -390.1    +10.5    n/a       n/a   35,764
+C1    lu_part   cts    83efa6f     +10.5   0         +14.8    n/a       n/a   46,071
+R1    lu_part   route  ced123b     n/a     n/a       n/a      0         stop  46,071
+R4    lu_part   route  128a409     n/a     n/a       n/a      0         0     46,071
+S1    lu_part   sign   b84c0d1     +9.2    0         +9.2     0         0     46,071
+S2    lu_part   sign   b84c0d1     -0.1    -0.1      +9.2     0         0     46,071
+S3    lu_part   sign   68d0202     +31.8   0         +9.2     0         0     46,071
+S4    lu_part   sign   18385a5     +19.0   0         +7.6     0         0     46,071
+T6    taupe_lu  cts    2f31a4a     -252.7  n/a       +11.8    75,053    n/a   35,764
+T7    taupe_lu  place  b84c0d1     +32.3   0         n/a      n/a       n/a   35,764
+T8    taupe_lu  cts    b84c0d1     -38.4   n/a       -45.3    103,693   n/a   35,764
+T9    taupe_lu  place  18385a5-    +2.8    n/a       n/a      41,680    n/a   35,764
+T10   taupe_lu  place  18385a5     -228.7  n/a       n/a      4,504     n/a   35,764
+T11   taupe_lu  cts    18385a5     -50.4   n/a       +8.3     3,716     n/a   35,764
+T12a  taupe_lu  cts    13d733e-    -17.0   n/a       +6.5     4,450     n/a   35,764
+T12b  taupe_lu  cts    13d733e-    -7.4    n/a       -16.3    945       n/a   35,764
+T12c  taupe_lu  cts    13d733e-    +0.4    n/a       +7.9     1,086     n/a   35,764
+T12d  taupe_lu  cts    13d733e-    +0.4    n/a       +8.7     2,492     n/a   35,764
+T13   taupe_lu  cts    f3eeb71     -14.0   n/a       +0.5     28        n/a   35,764
+====  ========  =====  ==========  ======  ========  =======  ========  ====  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
 The overflow of T6 and T8 comes from a global route of two congestion
@@ -46,7 +51,11 @@ iterations on the tree database, and S2's slack from the sign-off run. T9
 and T10 were globally routed the same way on the placed database, T11 on
 its tree database, whose slack is estimated from placement. T9 is
 18385a5 without the bus split buffers and with the stock layer adjustment
-(routing.rst, section 3).
+(routing.rst, section 3). T12a to T12d are floorplan trials on 13d733e
+with the changes that routing.rst, section 4, names; the commit f3eeb71
+holds T12c's floorplan. T13 is the make build of f3eeb71 on the rebuilt
+partition; its overflow is that of the full global route, whose own slack
+estimate is far worse (routing.rst, section 5).
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led
@@ -63,6 +72,6 @@ The records of the runs are these:
 * coverage.rst: line and branch coverage at both levels.
 * clock_trees.rst: the partition and top clock trees, runs C1, T6 and T8.
 * routing.rst: the stop at the pattern SRAM, the partition's routes and
-  the top's global routing, runs T9 and T10.
+  the top's global routing, runs T9 to T13.
 * signoff.rst: the full sign-off runs of lu_part, S1 to S4, and the top's
   global routing before its floorplan change.

@@ -46,6 +46,24 @@ module taupe_lu_tb;
   // Shift periods of the test-mode excursion
   localparam int SHIFT_PERIODS = 3;
 
+  // A shift period is five clk cycles at 2 ns, and the first one starts at
+  // the third edge after clk restarts with scan_en high. The last phase falls
+  // at the sixth edge of the last period.
+  localparam int  SHIFT_CYCLES    = 5;
+  localparam int  FIRST_SHIFT     = 3;
+  localparam int  SELECT_OFF_EDGE = 6;
+  localparam real SHIFT_PERIOD_NS = 2.0;
+
+  localparam int  STATUS_POLLS    = 32;
+
+  // Phase-0 edges with shift traffic, around one reset pulse of each domain
+  localparam int  TRAFFIC_SHIFTS  = 3;
+  localparam int  RESET_SHIFTS    = 2;
+  localparam int  SETTLE_SHIFTS   = 4;
+
+  // clk_shift3 rises three clk edges after clk_shift0
+  localparam int  LAST_PHASE_EDGE = 3;
+
   // BUSY ends within 8 cycles of the last factor, or 100 after a halt
   localparam int HALT_IDLE_EDGES = 100;
 
@@ -161,6 +179,8 @@ module taupe_lu_tb;
   string case_name    = "";
   int    seed         = 1;
   real   period_ns    = 1.25;
+  real   clk_period_ns = 1.25;
+  bit    clk_run      = 1;
   bit    failed       = 0;
   int    fac_ready_pct = 100;
   int    val_gap_pct   = 0;
@@ -209,6 +229,7 @@ module taupe_lu_tb;
   logic [31:0]  rdata_s         = '0;
   logic [1:0]   rresp_s         = '0;
   logic         irq_s           = 0;
+  logic [7:0]   scan_out_s      = '0;
 
   event         clk_tick;
   event         axi_tick;
@@ -217,6 +238,8 @@ module taupe_lu_tb;
 
   longint       edge_count      = 0;
   longint       axi_edge_count  = 0;
+  bit           core_clocked    = 1;
+  bit           axi_clocked     = 0;
   bit           val_fire        = 0;
   bit           fac_fire        = 0;
   bit           aw_fire         = 0;
@@ -251,6 +274,19 @@ module taupe_lu_tb;
   longint       ready_back_edge = 0;
   bit           ready_awaited   = 0;
   bit           scan_hold       = 0;
+
+  // ---------------------------------------------------------------------------
+  // Shift window
+  // ---------------------------------------------------------------------------
+
+  // From the restart with scan_en high to the stop after the select has
+  // turned off. Only the phase-0 edges clock the core and the AXI front end,
+  // and both monitors rest, because a stitched netlist shifts their state.
+  bit           shift_clocking  = 0;
+  longint       shift_origin    = 0;
+  longint       last_shift      = 0;
+  bit           last_period     = 0;
+  bit           no_factors      = 0;
 
   // ---------------------------------------------------------------------------
   // Stream and scoreboard state
@@ -295,18 +331,36 @@ module taupe_lu_tb;
   // ---------------------------------------------------------------------------
 
   // Both clocks change in one process so that their common rising edges land
-  // in the same time step, as the two trees are balanced at the pins.
+  // in the same time step, as the two trees are balanced at the pins. clk
+  // stops low whenever clk_run is cleared at a tick.
+  //
+  // In the shift window s_axi_aclk pulses with clk. The two functional shift
+  // edges need it, and a divided clock that is high when the select turns
+  // off adds an edge at the output of the AXI clock mux.
   initial begin : clocks
+    logic [130:0] core_before;
+    logic [42:0]  axi_before;
+    logic [7:0]   scan_before;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
-    clk        = 0;
-    s_axi_aclk = 0;
+    clk_period_ns = period_ns;
+    clk           = 0;
+    s_axi_aclk    = 0;
     forever begin
-      #(period_ns / 2.0);
+      wait (clk_run);
+      #(clk_period_ns / 2.0);
+      if (!clk_run)
+        continue;
       clk        = 1;
-      s_axi_aclk = ~s_axi_aclk;
-      #(period_ns / 2.0);
+      s_axi_aclk = shift_clocking || !s_axi_aclk;
+      #(clk_period_ns / 2.0);
       clk = 0;
+      if (shift_clocking)
+        s_axi_aclk = 0;
+
+      core_before = {val_ready_s, fac_valid_s, fac_last_s, fac_data_s};
+      axi_before  = {awready_s, wready_s, bvalid_s, bresp_s, arready_s, rvalid_s, rdata_s, rresp_s, irq_s};
+      scan_before = scan_out_s;
       val_ready_s = val_ready;
       fac_valid_s = fac_valid;
       fac_last_s  = fac_last;
@@ -320,11 +374,24 @@ module taupe_lu_tb;
       rdata_s     = s_axi_rdata;
       rresp_s     = s_axi_rresp;
       irq_s       = irq_repivot;
+      scan_out_s  = scan_out;
       last_clk_tick = $realtime;
-      if (s_axi_aclk)
+      if (axi_clocked)
         last_axi_tick = $realtime;
+
+      // Every output is a register of its domain. The stitched netlist shifts
+      // them on the phases during the excursion, so scan_hold exempts it.
+      if (!scan_hold && !core_clocked && core_before != {val_ready_s, fac_valid_s, fac_last_s, fac_data_s})
+        fail($sformatf("core output moved at clk edge %0d, which is no edge of the core clock", edge_count));
+      if (!scan_hold && !axi_clocked && axi_before != {awready_s, wready_s, bvalid_s, bresp_s, arready_s, rvalid_s, rdata_s, rresp_s, irq_s})
+        fail($sformatf("AXI output moved at clk edge %0d, which is no edge of the AXI clock", edge_count));
+      if (shift_clocking && !functional_edge(edge_count) && !shift_start(edge_count - LAST_PHASE_EDGE) && scan_before != scan_out_s)
+        fail($sformatf("scan_out moved at clk edge %0d, which is no rising edge of clk_shift3", edge_count));
+      if (no_factors && !shift_clocking && fac_valid_s)
+        fail("factor beat from a program without factors");
+
       -> clk_tick;
-      if (s_axi_aclk)
+      if (axi_clocked)
         -> axi_tick;
     end
   end
@@ -343,7 +410,37 @@ module taupe_lu_tb;
 
   always @(posedge clk) begin
     edge_count++;
+    if (functional_edge(edge_count)) begin
+      core_clocked = 1;
+      axi_clocked  = s_axi_aclk;
+    end else begin
+      core_clocked = shift_start(edge_count);
+      axi_clocked  = core_clocked;
+    end
+    if (shift_clocking && !last_period && !functional_edge(edge_count) && shift_start(edge_count))
+      last_shift = edge_count;
 
+    if (!shift_clocking)
+      core_edge();
+    if (axi_clocked && !shift_clocking)
+      axi_edge();
+  end
+
+  // The first two edges after the restart still reach the registers on the
+  // functional clocks, before the select turns on.
+  function automatic bit functional_edge(input longint index);
+    return !shift_clocking || index - shift_origin < FIRST_SHIFT;
+  endfunction
+
+  function automatic bit shift_start(input longint index);
+    longint offset;
+    offset = index - shift_origin - FIRST_SHIFT;
+    if (offset < 0 || offset % SHIFT_CYCLES != 0)
+      return 0;
+    return !last_period || index <= last_shift;
+  endfunction
+
+  task automatic core_edge();
     // core reset window
     if (!rst_n) begin
       core_low++;
@@ -417,11 +514,7 @@ module taupe_lu_tb;
       idle_known = 0;
       auto_start = 0;
     end
-
-    // AXI edge
-    if (s_axi_aclk)
-      axi_edge();
-  end
+  endtask
 
   function automatic int ready_back_limit();
     return test_mode ? TEST_READY_EDGES : 8;
@@ -548,6 +641,22 @@ module taupe_lu_tb;
   task automatic sync_axi();
     if (last_axi_tick != $realtime)
       @(axi_tick);
+  endtask
+
+  task automatic clk_start(input real period);
+    clk_period_ns = period;
+    clk_run       = 1;
+    @(clk_tick);
+  endtask
+
+  // The clock stops low at a tick with s_axi_aclk low as well, so both
+  // rise together at the restart
+  task automatic clk_stop();
+    sync_clk();
+    while (s_axi_aclk)
+      @(clk_tick);
+    clk_run = 0;
+    #(4.0 * clk_period_ns);
   endtask
 
   function automatic bit pick(input int percent);
@@ -1194,6 +1303,39 @@ module taupe_lu_tb;
         s_axi_aresetn = 1;
       end
     join
+  endtask
+
+  // Core reset through the bypassed synchronizer, counted in core clock
+  // edges. val_ready must fall at the first one with rst_n low and be back
+  // within TEST_READY_EDGES of the release.
+  task automatic bypass_reset(input string what);
+    int core_edges;
+    sync_clk();
+    if (!val_ready_s)
+      fail($sformatf("%s: val_ready low before the reset", what));
+    rst_n = 0;
+    do
+      @(clk_tick);
+    while (!core_clocked);
+    if (val_ready_s)
+      fail($sformatf("%s: val_ready still high after the first core edge with rst_n low", what));
+    repeat (3) begin
+      do
+        @(clk_tick);
+      while (!core_clocked);
+      if (val_ready_s)
+        fail($sformatf("%s: val_ready high while rst_n is low", what));
+    end
+    @(clk_tick);
+    rst_n      = 1;
+    core_edges = 0;
+    while (!val_ready_s) begin
+      @(clk_tick);
+      if (core_clocked)
+        core_edges++;
+      if (core_edges > TEST_READY_EDGES)
+        fail($sformatf("%s: val_ready not back %0d core edges after rst_n rose", what, TEST_READY_EDGES));
+    end
   endtask
 
   task automatic power_on();
@@ -2043,6 +2185,7 @@ module taupe_lu_tb;
     $display("FIGURE cycles %0d", factorization_cycles());
 
     test_mode_sequence();
+    shift_clocking_sequence();
   endtask
 
   // Capture mode runs at speed with both reset synchronizers bypassed, which
@@ -2103,6 +2246,158 @@ module taupe_lu_tb;
     test_mode = 0;
     clk_ticks(4);
     factorize("functional mode after test mode");
+  endtask
+
+  // A program of the end operation alone, started by START. It passes every
+  // lane, which must send its end marker before DONE is set.
+  task automatic end_program(input string what);
+    logic [31:0] status;
+    set_ctrl(START);
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      read_ok(STATUS, status);
+      if ((status & BUSY) == 0)
+        break;
+    end
+    if ((status & 32'h1F) != DONE)
+      fail($sformatf("%s: STATUS %h after %0d polls, expected DONE alone", what, status & 32'h1F, STATUS_POLLS));
+    write_ok(STATUS, DONE);
+    read_check(STATUS, 0, {what, ": STATUS after clearing"}, 32'h1F);
+  endtask
+
+  // Waits for count rising edges of clk_shift0 in the shift window
+  task automatic shift_edges(input int count);
+    repeat (count)
+      do
+        @(clk_tick);
+      while (!(core_clocked && !functional_edge(edge_count)));
+  endtask
+
+  // Free-running reads of ID and writes of GROWTH_SHIFT, answered or not
+  task automatic shift_traffic();
+    s_axi_araddr  = ID;
+    s_axi_awaddr  = GROWTH_SHIFT;
+    s_axi_wdata   = 32'h15;
+    s_axi_wstrb   = 4'hF;
+    s_axi_arvalid = 1;
+    s_axi_awvalid = 1;
+    s_axi_wvalid  = 1;
+    s_axi_rready  = 1;
+    s_axi_bready  = 1;
+  endtask
+
+  // Shift mode is judged by its clocking alone. A stitched netlist shifts
+  // every scanned register while scan_en is high, so the traffic and resets
+  // in the window only give the RTL's outputs something to move with. Both
+  // domains are then reset in capture mode and the operation SRAM, which
+  // takes writes from the shifted state, is written again. The sequence
+  // overwrites operation 0 and ends the run.
+  task automatic shift_clocking_sequence();
+    logic [31:0] cycles_functional;
+    logic [31:0] cycles_capture;
+
+    step = "end program in functional mode";
+    idle_known = 0;
+    no_factors = 1;
+    read_check(ID, ID_VALUE, "ID");
+    write_ok(op_address(0), with_parity(30'(OP_END), 0));
+    end_program("end program in functional mode");
+    read_ok(CYCLES, cycles_functional);
+
+    // capture, then clk stops low with the core idle
+    step = "capture mode, clk stopped and restarted";
+    clk_stop();
+    test_mode = 1;
+    clk_start(period_ns);
+    clk_ticks(4);
+    bypass_reset("core reset in capture mode");
+    read_check(ID, ID_VALUE, "ID in capture mode");
+    clk_stop();
+
+    step = "capture to shift";
+    powered        = 0;
+    scan_en        = 1;
+    shift_origin   = edge_count;
+    shift_clocking = 1;
+    last_period    = 0;
+    fork
+      while (shift_clocking) begin
+        scan_in = 8'($urandom);
+        @(clk_tick);
+      end
+    join_none
+    clk_start(SHIFT_PERIOD_NS);
+    shift_edges(1);
+
+    step = "shift mode, traffic and resets on the phases";
+    shift_traffic();
+    shift_edges(TRAFFIC_SHIFTS);
+    rst_n = 0;
+    shift_edges(RESET_SHIFTS);
+    rst_n = 1;
+    shift_edges(SETTLE_SHIFTS);
+    s_axi_aresetn = 0;
+    axi_idle();
+    shift_edges(RESET_SHIFTS);
+    s_axi_aresetn = 1;
+    shift_edges(1);
+    shift_traffic();
+    shift_edges(SETTLE_SHIFTS);
+
+    // scan_en falls in the first cycle of the last period, and the clock
+    // stops at the falling edge after the select turns off
+    step = "shift to capture";
+    shift_edges(1);
+    scan_en     = 0;
+    last_period = 1;
+    while (edge_count < last_shift + SELECT_OFF_EDGE)
+      @(clk_tick);
+    clk_stop();
+    shift_clocking = 0;
+    scan_in        = '0;
+    rst_n          = 0;
+    s_axi_aresetn  = 0;
+    axi_idle();
+
+    // Both resets are low for the first capture edge. val_ready is judged
+    // only after that edge, because its register was shifted.
+    step = "first capture edge";
+    clk_start(period_ns);
+    if (val_ready_s)
+      fail("val_ready still high after the first capture edge with rst_n low");
+    fork
+      begin
+        clk_ticks(1);
+        powered = 1;
+        clk_ticks(2);
+        rst_n = 1;
+        clk_ticks(TEST_READY_EDGES);
+        if (!val_ready_s)
+          fail($sformatf("val_ready not back %0d edges after rst_n rose in capture mode", TEST_READY_EDGES));
+      end
+      begin
+        repeat (4) @(axi_tick);
+        s_axi_aresetn = 1;
+      end
+    join
+    clk_ticks(8);
+    check_reset_values("after shift clocking");
+
+    step = "capture mode after shift clocking";
+    write_ok(op_address(0), with_parity(30'(OP_END), 0));
+    end_program("end program in capture mode after shift");
+    read_ok(CYCLES, cycles_capture);
+    if (cycles_capture != cycles_functional)
+      fail($sformatf("end program CYCLES %0d in capture mode, %0d in functional mode", cycles_capture, cycles_functional));
+
+    step = "back in functional mode after shift";
+    clk_stop();
+    test_mode = 0;
+    clk_start(period_ns);
+    clk_ticks(4);
+    end_program("end program in functional mode after test mode");
+    read_check(CYCLES, cycles_functional, "CYCLES of the end program after test mode");
+    read_check(ID, ID_VALUE, "ID in functional mode after test mode");
+    no_factors = 0;
   endtask
 
   // ---------------------------------------------------------------------------

@@ -52,12 +52,12 @@ test.
 The frozen RTL gives these outlines. The partition's follows from 53%
 utilization at placement (`make lu_part-floorplan`, lines SIZE of its log);
 the top's from the row of four partitions in five channels of 11.5 um over a
-south band of 94 um for the operation SRAMs.
+south band of 102 um for the operation SRAMs (runs/routing.rst, section 4).
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
 | lu_part | 151.362 x 179.280 | inset 0.54 |
-| taupe_lu | 672.000 x 282.048 | inset 4.32 |
+| taupe_lu | 672.000 x 289.920 | inset 4.32 |
 
 ## Building and testing
 
