@@ -19,7 +19,7 @@ from the LEF view.
 ==========  ==================  ==========
 Level       Outline (um)        Core inset
 ==========  ==================  ==========
-taupe_lu    672.000 x 282.048   4.32 um
+taupe_lu    672.000 x 289.920   4.32 um
 lu_part     151.362 x 179.280   0.54 um
 ==========  ==================  ==========
 
@@ -33,9 +33,9 @@ coordinates. West and east pins are 0.128 um apart, and the south pins
 =================================  =====  =====  =====  ======================
 Ports                              Count  Edge   Layer  Span (um)
 =================================  =====  =====  =====  ======================
-val_*                              131    west   M6     y = 43.008 to 59.648
-fac_*                              131    east   M6     y = 43.008 to 59.648
-s_axi_*, irq_repivot, clk, rst_n,  143    south  M5     x = 295.008 to 349.536
+val_*                              131    west   M6     y = 46.992 to 63.632
+fac_*                              131    east   M6     y = 46.992 to 63.632
+s_axi_*, irq_repivot, clk, rst_n,  143    south  M5     x = 308.748 to 363.276
 test_mode, scan_en, scan_in,
 scan_out
 =================================  =====  =====  =====  ======================
@@ -71,16 +71,21 @@ south edge of a strap, with k counting from 0.
 =====  ==========  ==========  ======================  ======================
 Layer  Direction   Width (um)  VDD                     VSS
 =====  ==========  ==========  ======================  ======================
-M7     vertical    0.544       64, pitch 10 um         64, pitch 10 um
-M8     horizontal  1.6         11, y = 12.72 + 25 k    11, y = 9.52 + 25 k
-M9     vertical    1.6         12, x = 41.02 + 50 k    13, x = 16.02 + 50 k
+M7     vertical    0.544       67, pitch 10 um         67, pitch 10 um
+M8     horizontal  2.0         22, y = 20.82 + 25 k    23, y = 8.32 + 25 k
+                               and 25.82 + 25 k        and 13.32 + 25 k
+M9     vertical    2.0         65, x = 30.82 + 50 k    68, x = 5.82 + 50 k
+                               + 5 j (j = 0 to 4)      + 5 j (j = 0 to 4)
 =====  ==========  ==========  ======================  ======================
 
-The M9 straps run from y = 9.52 um to 264.32 um. The bump sites are placed
-on the built straps by ``flow/taupe_lu/bumps.tcl``: rows 50 um apart that
-alternate between VDD and VSS, each bump 50 um from the next of its row and
-on a strap of its own rail (62 sites, 36 VDD and 26 VSS). The sign-off feeds
-each bump along its strap over a 25 x 25 um pad, as listed in
+The rules allow M8 and M9 straps of 2 um at most, so each rail has groups
+of straps: five M9 straps 5 um apart under each bump, and two M8 straps.
+The VDD M9 straps run from y = 20.82 um to 277.82 um, the VSS straps from
+8.32 um to 285.32 um. The bump sites are placed on the built straps by
+``flow/taupe_lu/bumps.tcl``: six rows 50 um apart that alternate between
+VDD and VSS, each bump 50 um from the next of its row and centred on a
+group of its own rail (81 sites, 39 VDD and 42 VSS). The sign-off feeds
+every strap under a bump along a 25 x 25 um pad, as listed in
 ``signoff/taupe_lu.power.toml``, which ``make power-sources`` holds to the
 floorplan. The IR budget is given in the specification, Section 16.
 

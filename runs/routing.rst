@@ -159,3 +159,34 @@ placer had put up their channels at the same height, so the chain crossed
 u_part1 between two bands. T12d placed each partition's split buffers in a
 block at the top of the band under its west edge, and the bottoms of the
 channels then overflowed instead.
+
+5. The full global route of the top
+===================================
+
+Run T13 is the make build of f3eeb71 on the rebuilt partition (8 threads).
+Placement ended at -142.4 ps and 68% utilization, and the tree and its
+repair at -14.0 ps setup and +0.5 ps hold, estimated from placement, with
+2,873 hold buffers. clk_axi came to 871.9 ps against a target of 862.5 ps.
+
+The full global route converged where the earlier ones had not, but its
+own timing estimate collapsed.
+
+.. code-block:: text
+
+   Total         13852796       2366399           17.08%             2 /  0 / 28
+   [INFO GRT-0018] Total wirelength: 1459962 um
+   [INFO GRT-0303] Global routing runtime = 01:04:08
+   worst slack max -3328.50
+   worst slack min -985.66
+
+A two-iteration route of the same tree database reads -135.1 ps and
+-17.7 ps, with about 840 overflows left (T12c's had 1,318,110 um of
+wire, 10% less). The 48 further
+rip-up rounds therefore lengthen some nets by far, and a hold miss of
+almost 1 ns can only come from a clock net. Repair on these estimates did
+not get past its first step in the time this session had, and the stage
+was stopped, so the top has no routed database.
+
+A detailed route of the two-iteration guides was started on the same tree
+database as a trial (6 threads, about 20 GB). Its first pass took 25 min
+and left 17,151 violations; it was stopped at the end of the session.

@@ -288,6 +288,11 @@ module taupe_lu_tb;
   bit           last_period     = 0;
   bit           no_factors      = 0;
 
+  // Random scan data through the shift window
+  always @(clk_tick)
+    if (shift_clocking)
+      scan_in = 8'($urandom);
+
   // ---------------------------------------------------------------------------
   // Stream and scoreboard state
   // ---------------------------------------------------------------------------
@@ -2319,12 +2324,7 @@ module taupe_lu_tb;
     shift_origin   = edge_count;
     shift_clocking = 1;
     last_period    = 0;
-    fork
-      while (shift_clocking) begin
-        scan_in = 8'($urandom);
-        @(clk_tick);
-      end
-    join_none
+    scan_in        = 8'($urandom);
     clk_start(SHIFT_PERIOD_NS);
     shift_edges(1);
 

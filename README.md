@@ -12,9 +12,9 @@ test control, 4 operation SRAMs).
 
 The design is **not signed off**. The partition is routed, has a GDS and
 its hand-off views, and its full sign-off run ends in SIGNOFF PASS (run S4,
-27 checks). The top level has a new floorplan that a short global route
-takes from 102,917 overflows to 4,504 (run T10), but it has not been routed,
-so it has no GDS and no full sign-off run.
+27 checks). The top level's full global route converges to 28 overflows
+(run T13), but its timing estimate collapses on it and the top has not
+been detailed-routed, so it has no GDS and no full sign-off run.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -25,8 +25,8 @@ records beside it) and its commit. S runs are `signoff run` on lu_part.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +19.0 ps; taupe_lu not routed, -38.4 ps estimated after its tree on the old floorplan | S4 18385a5; T8 b84c0d1 |
-| Hold at SS and FF in every mode | lu_part +7.6 ps | S4 18385a5 |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +19.0 ps; taupe_lu not routed, -14.0 ps estimated after its tree | S4 18385a5; T13 f3eeb71 |
+| Hold at SS and FF in every mode | lu_part +7.6 ps; taupe_lu +0.5 ps estimated after its tree | S4 18385a5; T13 f3eeb71 |
 | Slew, capacitance, fanout | lu_part pass | S4 18385a5 |
 | Static IR, partition share 0.6% at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% | S4 18385a5 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part 0.94% and 1.24%, placed top 4.89% and 5.80% (missed; grids then open beside the SRAMs) | scripts/ir_both_loads.sh on the database of S1 and the placed top before T7 |
@@ -37,7 +37,7 @@ records beside it) and its commit. S runs are `signoff run` on lu_part.
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
 | Top cells, planned 13,000 | 35,764 synthesized | T7 b84c0d1 |
 | SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final lu_part and the top's tree netlist |
-| Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 22 (missed) and 16 | runs/mutants.rst, 012b727 |
+| Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 23 (missed) and 16 | runs/mutants.rst; lu_part 012b727, taupe_lu 1cb1828 |
 | Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | runs/coverage.rst, 012b727 |
 | Scan shift through every chain | lu_part pass, 14,010 bits; top not run on a final netlist | scripts/scan_shift.sh on the S4 netlist |
 | No control output unknown after reset | lu_part pass, 9 of 9 outputs | scripts/reset_x.sh on the S4 netlist |
@@ -112,16 +112,19 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
 The design is not signed off. Every open check has a row in
 `signoff/pending`, and the main ones are these:
 
-* The top has not been routed. Its floorplan was changed after its global
-  routing overflowed (runs/routing.rst, section 3): the placer is kept out
-  of the channels, each partition takes the shared row buses from a buffer
-  of its own, and M6 keeps its whole capacity in global routing. A short
-  global route of the placed top fell from 102,917 overflows to 4,504
-  (T10), and to 3,716 after the tree, with setup at -50.4 ps and hold at
-  +8.3 ps estimated (T11). The full route and the sign-off run have not
-  been made on it. Until then the top has no
-  GDS and no views, and flat timing, flat skew and the top's scan shift and
-  IR wait for it.
+* The top has not been routed. Its floorplan was changed twice after its
+  global routing overflowed (runs/routing.rst, sections 3 and 4): the
+  placer is kept out of the channels, each partition takes the shared row
+  buses from a buffer of its own, M6 keeps its whole capacity in global
+  routing, and the south band keeps 14 um of rows above the operation
+  SRAMs. A short global route after the tree fell from 102,917 overflows
+  (T8) to 1,086 (T12c). The full global route of the make build (T13)
+  converges to 28 overflows in 64.6 minutes, but its own estimate reads
+  -3,328.5 ps setup and -985.7 ps hold against -135.1 ps and -17.7 ps on a
+  short route, so some nets, at least one clock net among them, are
+  detoured far (runs/routing.rst, section 5), and repair on it did not
+  finish. Until the top is routed it has no GDS and no views, and flat
+  timing, flat skew and the top's scan shift and IR wait for it.
 * The project's IR script, run before the partition's grid was made whole,
   missed at both levels, the top by more than twice its share: its bump
   rows alternate rails, so each rail is fed only every 100 um in y.
@@ -132,9 +135,14 @@ The design is not signed off. Every open check has a row in
   gather and drain path beside the update issue).
 * Both levels are far over their planned cell counts. The specification,
   Section 15.4, gives the corrected sizes.
-* The bench catches 22 of 30 mutants at the top; the survivors are listed in
-  runs/mutants.rst. The 12 bench runs take 42 to 45 s on this machine under
-  load, over the command's 40 s guide.
+* The bench catches 23 of 30 mutants at the top; the survivors are listed in
+  runs/mutants.rst. Three of them only remove shift edges, which a bench
+  run that must also pass on the stitched netlist cannot demand. The 12
+  bench runs take 42 s on this machine under load, over the command's 40 s
+  guide.
+* s_axi_aclk must be low when the clock select switches, or the clk_axi
+  mux adds an edge (integration notes, Section 3.2). The RTL
+  relies on the tester for this.
 * The project's flat timing and clock skew scripts have run only on placed
   and clock-tree netlists without SPEF (development runs, never a pass).
   `scripts/ir_both_loads.sh` has not run on the final partition.
