@@ -164,6 +164,8 @@ channels then overflowed instead.
 ===================================
 
 Run T13 is the make build of f3eeb71 on the rebuilt partition (8 threads).
+The picture runs/taupe_lu_cts.png shows its tree database, with the rows
+above the operation SRAMs.
 Placement ended at -142.4 ps and 68% utilization, and the tree and its
 repair at -14.0 ps setup and +0.5 ps hold, estimated from placement, with
 2,873 hold buffers. clk_axi came to 871.9 ps against a target of 862.5 ps.
@@ -183,9 +185,30 @@ A two-iteration route of the same tree database reads -135.1 ps and
 -17.7 ps, with about 840 overflows left (T12c's had 1,318,110 um of
 wire, 10% less). The 48 further
 rip-up rounds therefore lengthen some nets by far, and a hold miss of
-almost 1 ns can only come from a clock net. Repair on these estimates did
-not get past its first step in the time this session had, and the stage
-was stopped, so the top has no routed database.
+almost 1 ns can only come from a clock net. repair_design on these estimates
+had not finished its first iteration after 95 minutes and the stage was
+stopped, so the top has no routed database.
+
+The same global route was repeated with its database saved (4 threads,
+same result) and its worst path read. The launch clock of the worst setup
+path reaches u_crossbar.broadcast_value[235] at 1,936 ps, because one trunk
+net of the top's core tree carries most of it.
+
+.. code-block:: text
+
+     1  140.7   36.9   38.4  585.3 ^ clkbuf_1_1_0_clk_core/Y (BUFx12_ASAP7_75t_L)
+              2198.2  733.4 1318.8 ^ clkbuf_1_1_1_clk_core/A (BUFx12_ASAP7_75t_L)
+     1  131.7   33.7   76.5 2354.6 v wire24441/Y (BUFx16f_ASAP7_75t_L)
+              3023.8 1003.9 3358.5 v place21403/A (BUFx2_ASAP7_75t_L)
+              2442.0  811.6 4626.7 v wire24400/A (BUFx16f_ASAP7_75t_L)
+
+Its data then runs over long, barely buffered wires of the shared bus to
+u_part0 (xb_rx_data[235]), with up to 1 ns of wire delay a segment. The
+capture path to u_part0 also passes a clone of its clock mux
+(clone_1_g_part_clock[0].u_clock_part.u_mux), which placement repair made
+although the mux is to be kept. The next runs should give long clock and
+bus nets the upper layers, keep repair from cloning the muxes and limit
+the top's rip-up rounds.
 
 A detailed route of the two-iteration guides was started on the same tree
 database as a trial (6 threads, about 20 GB). Its first pass took 25 min

@@ -121,9 +121,10 @@ The design is not signed off. Every open check has a row in
   (T8) to 1,086 (T12c). The full global route of the make build (T13)
   converges to 28 overflows in 64.6 minutes, but its own estimate reads
   -3,328.5 ps setup and -985.7 ps hold against -135.1 ps and -17.7 ps on a
-  short route, so some nets, at least one clock net among them, are
-  detoured far (runs/routing.rst, section 5), and repair on it did not
-  finish. Until the top is routed it has no GDS and no views, and flat
+  short route: one trunk net of the top's clock tree carries 733 ps of wire
+  delay there, and shared bus wires up to 1 ns a segment (runs/routing.rst,
+  section 5). Repair on it did not finish. Placement repair also cloned a
+  partition's clock mux, which the flow means to keep. Until the top is routed it has no GDS and no views, and flat
   timing, flat skew and the top's scan shift and IR wait for it.
 * The project's IR script, run before the partition's grid was made whole,
   missed at both levels, the top by more than twice its share: its bump
@@ -138,8 +139,8 @@ The design is not signed off. Every open check has a row in
 * The bench catches 23 of 30 mutants at the top; the survivors are listed in
   runs/mutants.rst. Three of them only remove shift edges, which a bench
   run that must also pass on the stitched netlist cannot demand. The 12
-  bench runs take 42 s on this machine under load, over the command's 40 s
-  guide.
+  bench runs took 32 to 42 s on this machine, over the command's 40 s
+  guide when the machine is loaded.
 * s_axi_aclk must be low when the clock select switches, or the clk_axi
   mux adds an edge (integration notes, Section 3.2). The RTL
   relies on the tester for this.
