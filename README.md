@@ -127,8 +127,10 @@ The design is not signed off. Every open check has a row in
   partition's clock mux, which the flow means to keep. Until the top is routed it has no GDS and no views, and flat
   timing, flat skew and the top's scan shift and IR wait for it.
 * The project's IR script, run before the partition's grid was made whole,
-  missed at both levels, the top by more than twice its share: its bump
-  rows alternate rails, so each rail is fed only every 100 um in y.
+  missed at both levels, the top by more than twice its share. The top's
+  grid now has five 2 um M9 straps a bump and 81 bump sites in six rows
+  (LR-3 in doc/design_review.rst), and the script has not yet completed a
+  run on it.
 * The update rate is 1.126 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
