@@ -210,6 +210,22 @@ although the mux is to be kept. The next runs should give long clock and
 bus nets the upper layers, keep repair from cloning the muxes and limit
 the top's rip-up rounds.
 
-A detailed route of the two-iteration guides was started on the same tree
-database as a trial (6 threads, about 20 GB). Its first pass took 25 min
-and left 17,151 violations; it was stopped at the end of the session.
+A detailed route of the two-iteration guides, without repair, was run on
+the same tree database as a trial outside the make flow (6 threads, about
+21 GB). Its first pass left 17,151 violations, the second 2,276, and it
+ended with none after 124.5 min. Extracted with the kit's rules and timed
+with the flow constraints, it reads the figures below, so the collapse of
+the full route's estimate does not carry over to this route.
+
+=====================  ==============
+Figure                 Trial route
+=====================  ==============
+violations             0
+setup WNS, TNS         -124.1 ps, -11,300.1 ps
+hold WNS               -18.6 ps
+worst endpoints        u_crossbar.rx_seq[0] (from the core reset), u_pivot.u_recip.result
+=====================  ==============
+
+The make flow's global route stage still runs the full rip-up rounds and
+its repair, so the top's make build stops there until that stage is
+changed.

@@ -124,7 +124,10 @@ The design is not signed off. Every open check has a row in
   short route: one trunk net of the top's clock tree carries 733 ps of wire
   delay there, and shared bus wires up to 1 ns a segment (runs/routing.rst,
   section 5). Repair on it did not finish. Placement repair also cloned a
-  partition's clock mux, which the flow means to keep. Until the top is routed it has no GDS and no views, and flat
+  partition's clock mux, which the flow means to keep. A trial detailed
+  route of the short route's guides, outside the make flow, ended with no
+  violation and reads -124.1 ps setup and -18.6 ps hold after extraction
+  (runs/routing.rst, section 5). Until the top is routed it has no GDS and no views, and flat
   timing, flat skew and the top's scan shift and IR wait for it.
 * The project's IR script, run before the partition's grid was made whole,
   missed at both levels, the top by more than twice its share. The top's
