@@ -104,7 +104,7 @@ $(BUILD)/%/finish.stamp: $(BUILD)/%/$$(FINISH_FROM_$$*).stamp FORCE
 # partition's layout.
 FLOOR_EXTRA_taupe_lu  := $(BUILD)/lu_part/abstract.stamp
 FINISH_EXTRA_taupe_lu := $(BUILD)/lu_part/finish.stamp
-CTS_EXTRA_taupe_lu    := $(BUILD)/lu_part/reports/latency.txt
+CTS_EXTRA_taupe_lu    := $(BUILD)/lu_part/reports/latency.txt flow/taupe_lu/balance.tcl
 $(BUILD)/taupe_lu/floorplan.stamp: $(BUILD)/lu_part/abstract.stamp
 $(BUILD)/taupe_lu/finish.stamp: $(BUILD)/lu_part/finish.stamp
 

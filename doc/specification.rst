@@ -467,7 +467,9 @@ and each partition), so that no single flop drives the whole die. The
 partitions register it again at their rst_n port. No handshake output is gated combinationally by a reset
 port. val_ready, fac_valid, the AXI ready and valid outputs and irq_repivot
 are flop outputs that are 0 while their domain is in reset. In test mode the
-synchronizers are bypassed from the port.
+synchronizers are bypassed from the port, so each reset port is then a
+synchronous input, driven by the test sequence with the other inputs and
+timed in shift with their budget.
 
 The two resets and their minimum low times are listed below.
 
@@ -576,8 +578,11 @@ ends at R5. The test sequence switches modes as follows.
 3. Shift to capture. scan_en falls in the first clk cycle of the last shift
    period, after R0. The generator starts no period at R5, clk_shift3 falls at
    R6, and the select turns off at the falling edge after R6. The test
-   sequence runs clk exactly to that falling edge and stops it low. The next
-   rising edge of clk is the first capture edge.
+   sequence runs clk exactly to that falling edge and stops it low for at
+   least 2 ns. The select's fall reaches every flop's scan enable in that
+   time (1.48 ns at SS in the routed top T15), so the capture constraints
+   hold the select and the scan enable low. The next rising edge of clk is
+   the first capture edge.
 
 Because the first two shift cycles of an unload run on clk, the capture
 constraints time the scan paths on clk as well. The scan shift test simulates

@@ -20,6 +20,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {*u_clock_core.u_mux/B2 *u_clock_axi.u_mux/B2 *g_part_clock*.u_clock_part.u_mux/B2}]
 # The select's inverse on the other side of each clock mux.
 set_case_analysis 1 [get_pins {*u_clock_core.u_mux/A2 *u_clock_axi.u_mux/A2 *g_part_clock*.u_clock_part.u_mux/A2}]
+# The same clear select holds the scan enable gate's select input low, so
+# the scan enable is low at every flop. Its fall at the shift-to-capture
+# switch, a half cycle from the select register, is left to the test
+# sequence (specification, test section), since T15 read it at 1.48 ns.
+set_case_analysis 0 [get_pins {u_scan_enable.u_gate/A2}]
 
 # -----------------------------------------------------------------------------
 # Clocks clk and clk_axi

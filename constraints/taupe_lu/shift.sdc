@@ -86,12 +86,11 @@ set_output_delay {*}$last -min 0    [get_ports {scan_out[*]}]
 # Resets
 # -----------------------------------------------------------------------------
 
-# The reset ports count from the clock edge, not from the mean arrival, so
-# that the bound below is the path's own and not the tree's latency.
-set_input_delay -clock clk_shift0 0 [get_ports {rst_n s_axi_aresetn}]
-
-# Both reset ports are asynchronous and enter two-flop synchronizers, so
-# they keep a bound to the first stage and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# Both reset ports are asynchronous, so they take no hold check.
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+# In test mode both reset ports bypass their synchronizers and drive the
+# reset registers' D inputs, so in shift they are synchronous inputs on
+# clk_shift0 with the other inputs' budget. T15 bounded them by 1,000 ps
+# from the edge of clk_shift0, which already carries the phase generator's
+# 1.03 ns, and read -886.6 ps at the farthest core reset register copy.
+set resets [get_ports {rst_n s_axi_aresetn}]
+set_input_delay {*}$top -max 3000 $resets
+set_input_delay {*}$top -min 0    $resets

@@ -37,4 +37,8 @@ attach_macro_clocks $detached
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
-balance_clock_trees clk $build/lu_part/reports/latency.txt u_clock_core.u_mux/Y clk_axi u_clock_axi.u_mux/Y
+# The shared procedure's last step is given clk as its own related clock,
+# where it adds nothing; clk_axi is balanced in two parts after it.
+source flow/taupe_lu/balance.tcl
+balance_clock_trees clk $build/lu_part/reports/latency.txt u_clock_core.u_mux/Y clk u_clock_core.u_mux/Y
+balance_related_clock clk $partition u_clock_core.u_mux/Y clk_axi u_clock_axi.u_mux/Y u_clock_axi.u_mux/A1
