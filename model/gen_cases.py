@@ -436,6 +436,53 @@ def schedule(case, timed=False, **options):
     return case
 
 
+class DirectedProgram:
+    """Operations of a directed case, written one at a time."""
+
+    def __init__(self, case):
+        self.case = case
+        self.ops = []
+
+    def gather(self, column, bank):
+        self.ops.append((GATHER, bank, column, 0, 0))
+
+    # The target column goes unused and is kept for the reader. An update
+    # names only its bank, and the column open on that bank is its target.
+    def update(self, k, column, bank):
+        self.ops.append((UPDATE, bank, k, self.case.lane_of[k], self.case.slot_of[k]))
+
+    def updates(self, column, bank):
+        for k in self.case.upper[column][:-1]:
+            self.update(k, column, bank)
+
+    def pivot(self, column, bank):
+        self.ops.append((PIVOT, bank, column, self.case.lane_of[column], self.case.slot_of[column]))
+
+    def drain(self, column, bank):
+        self.ops.append((DRAIN, bank, column, 0, 0))
+
+    def scale(self, column):
+        self.ops.append((SCALE, 0, column, 0, 0))
+
+    def alone(self, column, bank):
+        self.gather(column, bank)
+        self.pivot(column, bank)
+        self.drain(column, bank)
+
+    def whole(self, column, bank):
+        self.gather(column, bank)
+        self.updates(column, bank)
+        self.pivot(column, bank)
+        self.drain(column, bank)
+
+    def alone_pairs(self, columns):
+        for first, second in zip(columns[0::2], columns[1::2]):
+            self.alone(first, 0)
+            self.alone(second, 1)
+            self.scale(first)
+            self.scale(second)
+
+
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
@@ -593,30 +640,9 @@ def hazard_case():
     matrix = dominant(order, entries, rng)
     case = make_case("hazard", order, entries, matrix, lane_map=[i % 4 for i in range(order)])
 
-    ops = []
-    lane, slot = case.lane_of, case.slot_of
-
-    def gather(column, bank):
-        ops.append((GATHER, bank, column, 0, 0))
-
-    def updates(column, bank):
-        for k in case.upper[column][:-1]:
-            ops.append((UPDATE, bank, k, lane[k], slot[k]))
-
-    def pivot(column, bank):
-        ops.append((PIVOT, bank, column, lane[column], slot[column]))
-
-    def drain(column, bank):
-        ops.append((DRAIN, bank, column, 0, 0))
-
-    def scale(column):
-        ops.append((SCALE, 0, column, 0, 0))
-
-    def whole(column, bank):
-        gather(column, bank)
-        updates(column, bank)
-        pivot(column, bank)
-        drain(column, bank)
+    program = DirectedProgram(case)
+    gather, updates, pivot, drain, scale, whole = (program.gather, program.updates, program.pivot,
+                                                   program.drain, program.scale, program.whole)
 
     for first in (0, 2, 4, 6):
         whole(first, 0)
@@ -665,14 +691,14 @@ def hazard_case():
     for column in (14, 15, 16, 18, 19):
         whole(column, column & 1)
         scale(column)
-    case.set_program(ops)
+    case.set_program(program.ops)
 
     # The directed sequences rest on these pattern facts
     assert case.upper[8] == [8] and 16 in case.lower[8] and 16 in case.lower[2]
     assert case.upper[9] == [2, 9] and 8 not in case.lower[2]
     assert case.upper[12] == [12] and case.lower[12] == []
     assert case.upper[11] == [10, 11]
-    assert 13 not in case.upper[17] and lane[13] == lane[17] == 1
+    assert 13 not in case.upper[17] and case.lane_of[13] == case.lane_of[17] == 1
     return case
 
 
@@ -821,27 +847,9 @@ def lanes_case():
     check_capacity(case)
     case.finite = False
 
-    ops = []
-
-    def gather(column, bank):
-        ops.append((GATHER, bank, column, 0, 0))
-
-    def update(k, column, bank):
-        ops.append((UPDATE, bank, k, lane_of[k], case.slot_of[k]))
-
-    def pivot(column, bank):
-        ops.append((PIVOT, bank, column, lane_of[column], case.slot_of[column]))
-
-    def drain(column, bank):
-        ops.append((DRAIN, bank, column, 0, 0))
-
-    def scale(column):
-        ops.append((SCALE, 0, column, 0, 0))
-
-    def alone(column, bank):
-        gather(column, bank)
-        pivot(column, bank)
-        drain(column, bank)
+    program = DirectedProgram(case)
+    gather, update, pivot, drain, scale, alone = (program.gather, program.update, program.pivot,
+                                                  program.drain, program.scale, program.alone)
 
     alone(k_sticky, 0)
     alone(k_negate, 1)
@@ -886,13 +894,8 @@ def lanes_case():
         scale(drained)
         scale(second)
 
-    tail = [row for rows in zip(*sinks) for row in rows]
-    for first, next_row in zip(tail[0::2], tail[1::2]):
-        alone(first, 0)
-        alone(next_row, 1)
-        scale(first)
-        scale(next_row)
-    case.set_program(ops)
+    program.alone_pairs([row for rows in zip(*sinks) for row in rows])
+    case.set_program(program.ops)
 
     # The directed sequences rest on these pattern facts
     assert upper[target] == [k_sticky, k_negate, k_carry, target]
@@ -939,17 +942,15 @@ def handover_case():
     case = make_case("handover", order, entries, matrix, lane_map=lane_of)
     case.handover_gap = BANK_RELEASE_CYCLES + SLOT_LOOP_ISSUE
 
-    ops = []
+    program = DirectedProgram(case)
     for lane in range(N_LANE):
         bank = lane % 2
         columns = range(lane * per_lane, (lane + 1) * per_lane)
         for column in columns:
-            ops.append((GATHER, bank, column, 0, 0))
-            ops.append((PIVOT, bank, column, lane, case.slot_of[column]))
-            ops.append((DRAIN, bank, column, 0, 0))
+            program.alone(column, bank)
         for column in columns:
-            ops.append((SCALE, 0, column, 0, 0))
-    case.set_program(ops)
+            program.scale(column)
+    case.set_program(program.ops)
 
     assert per_lane <= PIVOT_LIMIT
     assert all(case.upper[column] == [column] and case.lower[column] == [] for column in range(order))
@@ -992,19 +993,8 @@ def maxima_case():
     case = Case("maxima", upper, lower, lane_of, slots_of(lane_of), to_bits(values))
     check_capacity(case)
 
-    ops = []
-
-    def gather(column, bank):
-        ops.append((GATHER, bank, column, 0, 0))
-
-    def pivot(column, bank):
-        ops.append((PIVOT, bank, column, lane_of[column], case.slot_of[column]))
-
-    def drain(column, bank):
-        ops.append((DRAIN, bank, column, 0, 0))
-
-    def scale(column):
-        ops.append((SCALE, 0, column, 0, 0))
+    program = DirectedProgram(case)
+    gather, pivot, drain, scale = program.gather, program.pivot, program.drain, program.scale
 
     a, b, c, d, e = heads
     gather(a, 0)
@@ -1026,17 +1016,8 @@ def maxima_case():
     for column in (b, c, d, e):
         scale(column)
 
-    tail = slow_rows + fast_rows
-    for first, second in zip(tail[0::2], tail[1::2]):
-        gather(first, 0)
-        pivot(first, 0)
-        drain(first, 0)
-        gather(second, 1)
-        pivot(second, 1)
-        drain(second, 1)
-        scale(first)
-        scale(second)
-    case.set_program(ops)
+    program.alone_pairs(slow_rows + fast_rows)
+    case.set_program(program.ops)
 
     assert all(upper[row] == [row] for row in range(order))
     assert [row for row in lower[a] if lane_of[row] == slow_lane] == slow_rows
@@ -1061,6 +1042,33 @@ def near_midpoint_pivots(rng, count):
             exponent = 1023 + rng.randint(-3, 3)
             found.append((rng.getrandbits(1) << 63) | (exponent << 52) | (mantissa & fp64.FRAC))
     return found
+
+
+def put_growth_column(matrix, rng, column, lane, shift, pivot, by_lane):
+    """Growth column that fails the rule by one unit in the last place in one lane."""
+    matrix[(column, column)] = pivot
+    edge = (pivot & ~fp64.SIGN) + (shift << 52)
+    for q in range(N_LANE):
+        rows = by_lane[q]
+        matrix[(rows[0], column)] = (edge + 1) | fp64.SIGN if q == lane else edge
+        for row in rows[1:]:
+            matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
+
+
+def put_dense_border(matrix, rng, border):
+    for row in border:
+        for column in border:
+            matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
+        matrix[(row, row)] = fp64.bits(rng.choice([-1.0, 1.0]) * rng.uniform(60.0, 80.0))
+
+
+def add_sweep(case, growth, zero_pivot):
+    """Shift sweep of the growth columns, checked on the engine."""
+    case.sweep = [(shift, column) for column, _, shift, _ in growth] + [(9, zero_pivot)]
+    for shift, column in case.sweep:
+        trial = copy.copy(case)
+        trial.growth_shift = shift
+        assert engine.run_case(trial).repivot_col == column, (shift, column)
 
 
 def corner_case():
@@ -1114,13 +1122,7 @@ def corner_case():
         lane_of[column] = column % N_LANE
         if column in growth_columns:
             _, lane, shift, pivot = next(item for item in growth if item[0] == column)
-            matrix[(column, column)] = pivot
-            edge = (pivot & ~fp64.SIGN) + (shift << 52)
-            for q in range(N_LANE):
-                rows = by_lane[q]
-                matrix[(rows[0], column)] = (edge + 1) | fp64.SIGN if q == lane else edge
-                for row in rows[1:]:
-                    matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
+            put_growth_column(matrix, rng, column, lane, shift, pivot, by_lane)
         elif column == spare:
             lane_of[column] = 2
             matrix[(column, column)] = fp64.bits(0.25)
@@ -1148,9 +1150,7 @@ def corner_case():
     # Dense border with a dominant diagonal
     for row, lane in zip(border, border_lanes):
         lane_of[row] = lane
-        for column in border:
-            matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
-        matrix[(row, row)] = fp64.bits(rng.choice([-1.0, 1.0]) * rng.uniform(60.0, 80.0))
+    put_dense_border(matrix, rng, border)
 
     entries = set(matrix)
     upper, lower = symbolic(order, columns_of(order, entries))
@@ -1163,11 +1163,7 @@ def corner_case():
     # The growth sweep rests on these facts
     for column in list(growth_columns) + [spare] + list(range(first_special, first_special + len(specials))):
         assert upper[column] == [column], column
-    case.sweep = [(shift, column) for column, _, shift, _ in growth] + [(9, first_special)]
-    for shift, column in case.sweep:
-        trial = copy.copy(case)
-        trial.growth_shift = shift
-        assert engine.run_case(trial).repivot_col == column, (shift, column)
+    add_sweep(case, growth, first_special)
     return case
 
 
@@ -1190,20 +1186,11 @@ def growth_case():
     matrix = {}
 
     for column, lane, shift, pivot in growth:
-        matrix[(column, column)] = pivot
-        edge = (pivot & ~fp64.SIGN) + (shift << 52)
-        for q in range(N_LANE):
-            rows = by_lane[q]
-            matrix[(rows[0], column)] = (edge + 1) | fp64.SIGN if q == lane else edge
-            for row in rows[1:]:
-                matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
+        put_growth_column(matrix, rng, column, lane, shift, pivot, by_lane)
     matrix[(zero, zero)] = 0
     matrix[(border[1], zero)] = fp64.bits(-1.5)
     matrix[(border[6], zero)] = fp64.bits(2.0)
-    for row in border:
-        for column in border:
-            matrix[(row, column)] = fp64.bits(rng.uniform(-1.0, 1.0))
-        matrix[(row, row)] = fp64.bits(rng.choice([-1.0, 1.0]) * rng.uniform(60.0, 80.0))
+    put_dense_border(matrix, rng, border)
 
     upper, lower = symbolic(order, columns_of(order, set(matrix)))
     case = Case("growth", upper, lower, lane_of, slots_of(lane_of), matrix)
@@ -1212,12 +1199,8 @@ def growth_case():
     case.finite = False
     schedule(case)
 
-    # The sweep rests on these facts
-    case.sweep = [(shift, column) for column, _, shift, _ in growth] + [(9, zero)]
-    for shift, column in case.sweep:
-        trial = copy.copy(case)
-        trial.growth_shift = shift
-        assert engine.run_case(trial).repivot_col == column, (shift, column)
+    # Shift sweep
+    add_sweep(case, growth, zero)
     return case
 
 

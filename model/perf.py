@@ -276,14 +276,21 @@ class Lane:
     def pivot(self, now, state, bank, column, source, slot):
         if source != self.index:
             return True
-        if self.ready[bank][slot] > now:
+        return self.launch_pivot(now, state, bank, slot)
+
+    def launch_pivot(self, now, state, bank, slot, capture=False):
+        ready = self.ready[bank][slot]
+        if ready > now and not capture:
             self.stall("pivot slot")
             return False
         if not self.pivot_credits:
             self.stall("pivot credit")
             return False
         self.pivot_credits -= 1
-        self.model.pivot_arrive(state["index"], self.index, now + PIVOT_HOPS)
+
+        # A captured value leaves from the last stage and skips the accumulator read
+        arrival = now + PIVOT_HOPS if ready <= now else ready - 1 + PIVOT_HOPS
+        self.model.pivot_arrive(state["index"], self.index, arrival)
         return True
 
     def drain(self, now, state, bank, column, source, slot):
@@ -645,19 +652,8 @@ class VariantLane(Lane):
         if model.pivot_seq[state["index"]] != self.pivots_done:
             self.stall("pivot order")
             return False
-        if source != self.index:
-            self.pivots_done += 1
-            return True
-        ready = self.ready[bank][slot]
-        if ready > now and not model.params.pivot_capture:
-            self.stall("pivot slot")
+        if source == self.index and not self.launch_pivot(now, state, bank, slot, model.params.pivot_capture):
             return False
-        if not self.pivot_credits:
-            self.stall("pivot credit")
-            return False
-        self.pivot_credits -= 1
-        arrival = now + PIVOT_HOPS if ready <= now else ready - 1 + PIVOT_HOPS
-        model.pivot_arrive(state["index"], self.index, arrival)
         self.pivots_done += 1
         return True
 
