@@ -118,8 +118,12 @@ place_south_pins $south [expr {$die_width / 2.0}] 0.384 M5
 # Rows and taps
 # -----------------------------------------------------------------------------
 
+# No row may lie above or below a macro closer than the core M5 straps
+# reach, 2.52 um from an operation SRAM and 1.39 um from a partition. In
+# T15 the rows in that gap fed their rails from 17 um away and read the
+# worst VSS drop of the die (14.3 mV above u_op_ram[2]).
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x 1.0 -halo_width_y 1.0
+    -halo_width_x 1.0 -halo_width_y 2.6
 
 # -----------------------------------------------------------------------------
 # Bumps
