@@ -1025,6 +1025,77 @@ def maxima_case():
     return case
 
 
+def stalled_case():
+    """A scale read of a drained value held in AG behind a stalled pivot read.
+
+    Lane 0 holds one L entry of column K, which update (Q, K) has changed
+    since the load, and six L entries of column M, the last of them the
+    diagonal of column J. It gathers J with 36 entries, so the reciprocal
+    of K is ready when it drains K, runs update (M, J), pivot J and scale K
+    back to back, and reaches drain J next. Pivot J reads the slot that the
+    last update entry writes, so it stalls in RA while scale K waits in AG,
+    and the drained value of K must still come from the write buffer.
+    """
+    rng = random.Random(47)
+    fillers = 30
+    q, m, k, j = 0, 1, 2, 3
+    lane_of = [3, 1, 2, 0]
+
+    def new_row():
+        lane_of.append(0)
+        return len(lane_of) - 1
+
+    row_k = new_row()
+    rows_m = [new_row() for _ in range(5)]
+    filler_rows = [new_row() for _ in range(fillers)]
+    order = len(lane_of)
+
+    entries = {(i, i) for i in range(order)}
+    entries |= {(row_k, q), (q, k), (m, j)}
+    entries |= {(row, m) for row in rows_m + [j]}
+    entries |= {(row, j) for row in filler_rows}
+    matrix = dominant(order, entries, rng)
+
+    # Row J goes last among the L entries of M in lane 0, so that the last
+    # update entry writes the slot that pivot J reads
+    upper, lower = symbolic(order, columns_of(order, entries))
+    lower[m] = [row for row in lower[m] if row != j] + [j]
+
+    slot_of = slots_of(lane_of)
+    case = Case("stalled", upper, lower, lane_of, slot_of, to_bits(matrix))
+    check_capacity(case)
+
+    program = DirectedProgram(case)
+    program.alone(q, 0)
+    program.alone(m, 1)
+    program.scale(q)
+    program.scale(m)
+
+    # Directed sequence
+    program.gather(k, 0)
+    program.update(q, k, 0)
+    program.gather(j, 1)
+    program.pivot(k, 0)
+    program.drain(k, 0)
+    program.update(m, j, 1)
+    program.pivot(j, 1)
+    program.scale(k)
+    program.drain(j, 1)
+    program.scale(j)
+
+    tail = list(range(j + 1, order))
+    program.alone_pairs(tail)
+    case.set_program(program.ops)
+
+    # The sequence rests on these pattern facts
+    assert len(tail) % 2 == 0
+    assert upper[k] == [q, k] and upper[j] == [m, j]
+    assert [row for row in lower[k] if lane_of[row] == 0] == [row_k]
+    assert [row for row in lower[m] if lane_of[row] == 0] == rows_m + [j]
+    assert all(upper[row] == [row] and lower[row] == [] for row in tail)
+    return case
+
+
 def near_midpoint_pivots(rng, count):
     """Pivot mantissas whose reciprocal lies close to a rounding point.
 
@@ -1218,7 +1289,7 @@ def growth_variants(case):
 def build_all():
     workload = workload_case()
     return [workload, banded_case(workload.order, workload.nonzeros), full_case(),
-            hazard_case(), lanes_case(), handover_case(), maxima_case(), repivot_case(), perr_case(), small_case()] + corner_family()
+            hazard_case(), lanes_case(), handover_case(), maxima_case(), stalled_case(), repivot_case(), perr_case(), small_case()] + corner_family()
 
 
 def corner_family():

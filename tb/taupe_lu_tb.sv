@@ -1477,6 +1477,11 @@ module taupe_lu_tb;
     load_case("maxima");
     program_case();
     factorize("maxima");
+
+    step = "drained value forwarded to a scale read held by a stall";
+    load_case("stalled");
+    program_case();
+    factorize("stalled");
   endtask
 
   task automatic test_repivot();
