@@ -235,8 +235,6 @@ lane_fwd.sv:96 (one in-W flag of u_part3)       Entries 8 to 15 are never alloca
 mem_val.sv:13 (value SRAM enable stuck high)    As in section 3.
 cell_clock_mux.sv:22, top_phase.sv:37           Shift-window edges only, as in section 3.
 lane_fwd.sv:52 (control)                        Unallocated entries only.
-lane_agen.sv:418 (control)                      Reachable in principle; no directed program
-                                                produced the stall it needs.
 top_sequencer.sv:168 (control)                  At most about seven pivots are outstanding
                                                 against the 8-entry order queue.
 ==============================================  ================================================
@@ -246,7 +244,31 @@ whose gap was also measured on a hand-mutated copy. The new checks have
 run on the RTL only. Gatesim on the netlists follows in the full sign-off
 runs.
 
-6. Open
+6. Stalled case
+===============
+
+The directed case tests/cases/stalled, added to ``test=hazard``, holds a
+scale read of a value that a drain has just changed in AG while a pivot read
+ahead of it stalls on a pending slot. The drained value must still come from
+the write buffer. It catches the control mutant lane_agen.sv:418 (AG stall
+stuck at 0), which reads the stale value 0 at lane 0, entry 7. The run
+``signoff run signoff/taupe_lu.toml -j 3 --only design,bench,mutants`` on
+a2404ff with the case reported the lines below (bench 16 of 16 items).
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+A port check of the AXI front end inside the shift window caught the two
+phase-clock survivors (cell_clock_mux.sv:22 and top_phase.sv:37) in that
+trial, 26 of 30, but failed in gatesim on the top's final netlist. There
+every top flop but the phase generator's is a scan flop, so the top's
+outputs and the partitions' inputs carry shifted data in the window, while
+the partitions run from their RTL and scan_out stays 0. No port shows the
+phase edges alike on the RTL and on that netlist, so the check was not kept.
+
+7. Open
 =======
 
 The top misses the bar over all modules with 24 of 30. Of its six
