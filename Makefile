@@ -27,6 +27,8 @@ RTL_lu_part  ?= $(PACKAGES) rtl/lu_part.sv $(sort $(wildcard rtl/lane_*.sv)) rtl
 RTL_taupe_lu ?= $(PACKAGES) rtl/taupe_lu.sv $(sort $(wildcard rtl/top_*.sv rtl/cell_*.sv)) rtl/mem_op.sv $(filter-out $(PACKAGES),$(RTL_lu_part))
 
 LIBRARY  := flow/lib/setup.tcl flow/lib/db.tcl
+# The stages read the flow constraints, the abstract the functional mode's,
+# and the views carry every mode's.
 SDC_lu_part  := $(wildcard constraints/lu_part/*.sdc)
 SDC_taupe_lu := $(wildcard constraints/taupe_lu/*.sdc)
 
@@ -68,19 +70,19 @@ $(BUILD)/%/synth.stamp: FORCE
 	$(call stamped,$*,synth,$(RTL_$*) flow/lib/setup.tcl flow/lib/synth.tcl flow/$*/setup.tcl,RTL_FILES="$(RTL_$*)" $(YOSYS) flow/lib/synth.tcl)
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.stamp FORCE
-	$(call stamped,$*,floorplan,$< $(LIBRARY) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl $(SDC_$*) $(FLOOR_EXTRA_$*),$(OPENROAD) flow/lib/floorplan.tcl)
+	$(call stamped,$*,floorplan,$< $(LIBRARY) flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$*/setup.tcl flow/$*/floorplan.tcl constraints/$*/flow.sdc $(FLOOR_EXTRA_$*),$(OPENROAD) flow/lib/floorplan.tcl)
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.stamp FORCE
-	$(call stamped,$*,place,$< $(LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$*/setup.tcl $(SDC_$*),$(OPENROAD) flow/lib/place.tcl)
+	$(call stamped,$*,place,$< $(LIBRARY) flow/lib/place.tcl flow/lib/scan.tcl flow/$*/setup.tcl constraints/$*/flow.sdc,$(OPENROAD) flow/lib/place.tcl)
 
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.stamp FORCE
-	$(call stamped,$*,cts,$< $(LIBRARY) flow/lib/cts.tcl flow/lib/clock_pins.tcl flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl $(SDC_$*) $(CTS_EXTRA_$*),$(OPENROAD) flow/lib/cts.tcl)
+	$(call stamped,$*,cts,$< $(LIBRARY) flow/lib/cts.tcl flow/lib/clock_pins.tcl flow/$*/setup.tcl flow/$*/clock.tcl flow/$*/eco.tcl constraints/$*/flow.sdc $(CTS_EXTRA_$*),$(OPENROAD) flow/lib/cts.tcl)
 
 $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.stamp FORCE
-	$(call stamped,$*,groute,$< $(LIBRARY) flow/lib/groute.tcl flow/$*/setup.tcl flow/$*/eco.tcl $(SDC_$*),$(OPENROAD) flow/lib/groute.tcl)
+	$(call stamped,$*,groute,$< $(LIBRARY) flow/lib/groute.tcl flow/$*/setup.tcl flow/$*/eco.tcl constraints/$*/flow.sdc,$(OPENROAD) flow/lib/groute.tcl)
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/groute.stamp FORCE
-	$(call stamped,$*,route,$< $(LIBRARY) flow/lib/route.tcl flow/$*/setup.tcl $(SDC_$*),$(OPENROAD) flow/lib/route.tcl)
+	$(call stamped,$*,route,$< $(LIBRARY) flow/lib/route.tcl flow/$*/setup.tcl constraints/$*/flow.sdc,$(OPENROAD) flow/lib/route.tcl)
 
 # Layouts merged into each level's GDS, beside the cells'
 LAYOUT_lu_part  := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
@@ -89,7 +91,7 @@ LAYOUT_taupe_lu := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD
 # The top repairs the timing of its routed parasitics in an ECO stage, and
 # finishes from that.
 $(BUILD)/taupe_lu/eco.stamp: $(BUILD)/taupe_lu/route.stamp FORCE
-	$(call stamped,taupe_lu,eco,$< $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/taupe_lu/setup.tcl $(SDC_taupe_lu),\
+	$(call stamped,taupe_lu,eco,$< $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/taupe_lu/setup.tcl constraints/taupe_lu/flow.sdc,\
 	    $(OPENROAD) flow/lib/extract.tcl && $(OPENROAD) flow/lib/eco.tcl)
 
 FINISH_FROM_lu_part  := route
@@ -97,7 +99,7 @@ FINISH_FROM_taupe_lu := eco
 
 .SECONDEXPANSION:
 $(BUILD)/%/finish.stamp: $(BUILD)/%/$$(FINISH_FROM_$$*).stamp FORCE
-	$(call stamped,$*,finish,$< $(LIBRARY) flow/lib/finish.tcl flow/lib/clock_pins.tcl flow/lib/gds.sh flow/$*/setup.tcl $(SDC_$*) $(FINISH_EXTRA_$*),\
+	$(call stamped,$*,finish,$< $(LIBRARY) flow/lib/finish.tcl flow/lib/clock_pins.tcl flow/lib/gds.sh flow/$*/setup.tcl constraints/$*/flow.sdc $(FINISH_EXTRA_$*),\
 	    $(OPENROAD) flow/lib/finish.tcl && flow/lib/gds.sh $* $(LAYOUT_$*))
 
 # The top floorplan reads the partition's abstract, and its GDS the
@@ -124,7 +126,7 @@ power-sources: $(BUILD)/taupe_lu/bumps.stamp
 ABSTRACT_FROM    ?= finish
 ABSTRACT_CORNERS := ss tt ff
 $(BUILD)/%/abstract.stamp: $(BUILD)/%/$(ABSTRACT_FROM).stamp FORCE
-	$(call stamped,$*,abstract,$< $(LIBRARY) flow/lib/abstract.tcl $(SDC_$*),\
+	$(call stamped,$*,abstract,$< $(LIBRARY) flow/lib/abstract.tcl constraints/$*/func.sdc,\
 	    for corner in $(ABSTRACT_CORNERS); do CORNER=$$corner SOURCE=$(ABSTRACT_FROM) $(OPENROAD) flow/lib/abstract.tcl || exit 1; done)
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode

@@ -566,7 +566,8 @@ there, so s_axi_aclk must be low at both switches.
 
 Let R0 be the rising clk edge that starts a shift period, with the rising
 edge of clk_shift0. The other phases rise at R1, R2 and R3 and the period
-ends at R5. The test sequence switches modes as follows.
+ends at R5. Both reset ports are held high through every shift. The test
+sequence switches modes as follows.
 
 1. Capture to shift. With clk stopped low after the capture, scan_en is
    raised and clk runs at 2 ns. The synchronizer passes scan_en at the second

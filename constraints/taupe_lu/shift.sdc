@@ -94,3 +94,8 @@ set_output_delay {*}$last -min 0    [get_ports {scan_out[*]}]
 set resets [get_ports {rst_n s_axi_aresetn}]
 set_input_delay {*}$top -max 3000 $resets
 set_input_delay {*}$top -min 0    $resets
+
+# Both resets are held high through every shift, as the scan shift test ties
+# them, so they take no hold check here. Checked, they read -60.4 ps at the
+# AXI reset's first synchronizer stage in T16.
+set_false_path -hold -from $resets
