@@ -388,3 +388,69 @@ top-level sign-off run. The top was finished from its routed database
 instead, by the finish stage run by hand in a scratch checkout whose
 setting routed_stage was route (not a make build), and that database and
 GDS took the full sign-off run T15 (signoff.rst, section 2).
+
+8. Capture, shift and supply fixes (T16)
+========================================
+
+Run T16 is the make build of cd226d0. Its changes answer the misses of T15.
+
+* The capture constraints hold the scan enable gate's select low, as they
+  already held the clock muxes' (the select register stays clear while
+  scan_en is low). The test sequence keeps clk low for 2 ns after the
+  select clears, which covers the enable's fall (1.48 ns in T15).
+* In shift the resets take the input budget of the other inputs, since in
+  test mode they bypass their synchronizers. T15 bounded them by 1 ns from
+  the edge of clk_shift0, which already carries the phase generator's
+  1.03 ns.
+* clk_axi is brought to the depth of the clk tree below its own mux first
+  (15 delay buffers), and the rest of the balance for func goes ahead of
+  its mux (18 buffers). T15 put all 28 below the mux, so in shift, where
+  both muxes pass phase 0, the AXI registers were clocked 620 ps after the
+  core's.
+* No row lies closer to a macro than the core M5 straps reach (2.6 um above
+  and below). In T15 the rows in that gap above each operation SRAM fed
+  their rails from 17 um away and held the worst VSS drop (14.3 mV).
+* The top's repair keeps a 20% slew margin.
+
+The stages gave the figures below.
+
+=========================  ===========  ==========  ========================================
+Stage                      Setup WNS    Hold WNS    Other
+=========================  ===========  ==========  ========================================
+place                      -12.0 ps     n/a         5.5 min
+cts                        -36.1 ps     +5.0 ps     2,291 hold buffers, 13.4 min
+global route, first        -72.8 ps     -11.7 ps    615 overflows
+global route, repaired     -9.0 ps      +15.0 ps    297 hold buffers, 8.5 min
+detailed route             -21.8 ps     -39.4 ps    1 violation, 1,221,135 um, 545,976
+                                                    vias, 89.2 min
+=========================  ===========  ==========  ========================================
+
+The detailed route is the flow's extraction in the ECO stage's first
+report (TNS -206.5 ps). The router again left one M2 spacing violation at
+u_part2's west edge (split_net_365366 at 341.56, 145.53 um), as in T15.
+
+The routed database was also finished without its ECO stage in a scratch
+checkout (not a make build) and timed by ``signoff run --only timing``
+(T16r), while the ECO stage ran. Capture and shift setup passed, and the
+bridge's shift hold was gone. The misses left are listed below.
+
+=====================  ==========================================================
+Item                   T16r (routed, no ECO)
+=====================  ==========================================================
+setup, func, capture   -21.8 ps at SS, _64041_ to u_pivot.u_magnitude.store[3][72],
+                       21 endpoints
+hold, func, capture    -25.5 ps at SS (54 endpoints), -19.5 ps at FF (63)
+hold, shift            -60.4 ps at SS from s_axi_aresetn to its first synchronizer
+                       stage; -42.9 ps at FF from u_part0/xb_rx_take[1] to the D pin
+                       of u_crossbar.pending[4] (7 endpoints)
+slew                   70 pins over 320 ps at SS, worst 455.4 ps
+clock slew             10 pins over 60 ps at TT, worst 128.4 ps at the clock pin of
+                       u_reset_core.g_copy[4], which sits 115 um from its tree buffer
+=====================  ==========================================================
+
+The reset hold in shift follows from the shift constraints of cd226d0,
+which timed the reset ports as inputs with hold. Since the test sequence
+holds both resets high through every shift, 1d1b338 takes them out of
+hold again. The shift hold at FF is on functional D pins, which a scan
+flop ignores while its scan enable is high, and the flow's repair, which
+works in func, does not see it.
