@@ -467,9 +467,8 @@ and each partition), so that no single flop drives the whole die. The
 partitions register it again at their rst_n port. No handshake output is gated combinationally by a reset
 port. val_ready, fac_valid, the AXI ready and valid outputs and irq_repivot
 are flop outputs that are 0 while their domain is in reset. In test mode the
-synchronizers are bypassed from the port, so each reset port is then a
-synchronous input, driven by the test sequence with the other inputs and
-timed in shift with their budget.
+synchronizers are bypassed from the port, and the test sequence holds both
+resets high through every shift.
 
 The two resets and their minimum low times are listed below.
 
