@@ -429,6 +429,20 @@ The detailed route is the flow's extraction in the ECO stage's first
 report (TNS -206.5 ps). The router again left one M2 spacing violation at
 u_part2's west edge (split_net_365366 at 341.56, 145.53 um), as in T15.
 
+The ECO stage repaired 68 slew violations (31 buffers in 62 nets), 21
+setup endpoints and 106 hold endpoints (168 hold buffers), and 1,314 nets
+beside 392 cells lost their wires. Its detailed route stopped once on
+DRT-1231 (the scan enable pin of u_pivot.g_max[0].u_queue.store[0][51]),
+cleared that net and started again, left 8,034 violations after its first
+round and 1,525 after its fourth, and then stayed at 1,521 (1,030 shorts,
+345 end-of-line keep-outs, 86 spacing) until its 64th round. The stage took
+79 min and its database was not used. Every net had new guides from the
+full global route, and a kept wire outside its net's new guides is the
+likely reason that the rounds changed nothing. 6f83c49 gives the nets that
+keep their wires their old guides back; its trial on T16's routed database
+had not ended when this was written. runs/taupe_lu_routed.png now shows
+T16's routed database (flow/lib/image.tcl).
+
 The routed database was also finished without its ECO stage in a scratch
 checkout (not a make build) and timed by ``signoff run --only timing``
 (T16r), while the ECO stage ran. Capture and shift setup passed, and the

@@ -48,6 +48,8 @@ T14   taupe_lu  route  0ab7d2c     -101.5  -1,441.1  -5.5     741       0     35
 S6    lu_part   sign   1fb9ec7     +17.8   0         +7.4     0         0     46,071
 S7    lu_part   sign   459bd6b     +17.8   0         +7.4     0         0     46,071
 T15   taupe_lu  sign   459bd6b     -886.6  n/a       -346.0   698       1     36,020
+T16   taupe_lu  route  cd226d0     -21.8   -206.5    -39.4    615       1     36,020
+T16r  taupe_lu  sign   d0a5190     -21.8   n/a       -42.9    615       1     36,020
 ====  ========  =====  ==========  ======  ========  =======  ========  ====  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
@@ -70,6 +72,12 @@ without its ECO stage (routing.rst, section 7); its slack is the worst of
 its first full sign-off run over every mode and corner (-38.5 ps and
 -24.5 ps in func), its overflow that of the global route after repair, and
 its DRC the router's one remaining violation (signoff.rst, section 2.1).
+T16 is the make build of cd226d0 through detailed routing; its slack is
+that of the flow's extraction in the ECO stage's first report, whose
+detailed route then stalled (routing.rst, section 8). T16r is T16's routed
+database finished by hand without the ECO stage and run in full with the
+configuration of d0a5190; its slack is the worst over every mode and corner
+(signoff.rst, section 3).
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led
@@ -87,6 +95,6 @@ The records of the runs are these:
 * clock_trees.rst: the partition and top clock trees, runs C1, T6 and T8.
 * routing.rst: the stop at the pattern SRAM, the partition's routes and
   the top's global and detailed routing, runs T9 to T14.
-* signoff.rst: the full sign-off runs of lu_part, S1 to S7, the top's first
-  full run T15, and the top's
+* signoff.rst: the full sign-off runs of lu_part, S1 to S7, the top's
+  full runs T15 and T16r, and the top's
   global routing before its floorplan change.

@@ -293,3 +293,112 @@ Flat timing reads func setup 58 ps worse than the sign-off run with the
 partition's Liberty views. The sign-off help warns of a few ps of hold;
 this gap is on setup and was not yet traced to its paths.
 
+
+3. taupe_lu, T16r
+=================
+
+3.1 Full run
+------------
+
+T16 is the make build of cd226d0 (runs/routing.rst, section 8). Its ECO
+stage stalled in detailed routing at 1,521 violations, so the full run
+``signoff run signoff/taupe_lu.toml -j 6 --record`` was made on the routed
+database finished without the ECO stage, in a scratch checkout of d0a5190
+(T16r, not a make build). The configuration was that of d0a5190, where the
+shift constraints timed the resets with their hold cut.
+
+It ended in SIGNOFF FAIL with 16 checks passed. drc, levels and record
+failed only on their stale pending rows, so all three passed on the design:
+the deck ran on 395 of 1,972 windows and found nothing beyond the rules that
+stock blocks break, the partition's run S7 was found for this GDS, and the
+run wrote 16 figures to runs/signoff.csv. The table compares the open
+checks with T15.
+
+=============  ==============================  ====================================
+Check          T15                             T16r
+=============  ==============================  ====================================
+slack          func -38.5 / -24.5 ps; capture  func and capture setup -21.8 ps at SS
+               -850.7 ps; shift -886.6 ps      (21 endpoints), hold -25.5 ps at SS,
+               setup, -346.0 ps hold           -28.5 ps at TT, -19.5 ps at FF; shift
+                                               setup met, hold -42.9 ps at FF on 7
+                                               functional D pins
+clocks         capture port skew 157.0 ps      port skew met; clock slew 128.4 ps at
+                                               TT against 60 ps at the clock pins of
+                                               10 reset register copies
+electrical     144 slew misses, 488.3 ps       70 slew misses, 455.4 ps
+constrained    pass                            port_hold: rst_n and s_axi_aresetn
+                                               timed for setup with hold cut
+routing        1 M2 spacing (u_part2)          1 M2 spacing (u_part2 west edge,
+                                               split_net_365366)
+lvs            6 shorts                        4 shorts (fo_data[99] to net25204
+                                               and three more)
+ir             VSS 2.047% (VDD not computed)   VDD 4.200%, VSS 3.917% at the
+                                               partitions' supply pins (1.8%)
+rtl            2,153 registers differ          1,813 registers differ, 45 RTL
+                                               registers without a partner
+equiv          u_part0/scan_in (tool row)      the same
+mutants        24 of 30                        24 of 30, control 18 of 20
+=============  ==============================  ====================================
+
+The constrained check was answered by 966dc14, which bounds the resets in
+shift by a 3 ns maximum delay again and keeps their hold cut. A run of
+``--only timing`` on the same database with that configuration passed
+constrained, sdc and exceptions and left slack, clocks and electrical open
+as above.
+
+Three causes were found in the layout:
+
+* The ten reset register copies whose clock pins exceed 60 ps are hung by
+  the tree builder on level-6 buffers, not on leaves. u_reset_core.g_copy[4]
+  sits 115 um from its buffer clkbuf_6_2_0_clk_core; the copies did not
+  move after placement.
+* The partition's M6 wires at its row-bus pins reach up to 0.49 um into the
+  partition, beyond their 0.2 um LEF pins (ld_data[0] runs from 0.144 to
+  0.492 um). The abstract's M6 obstruction leaves the bands open, so a top
+  net through a band can touch such a stub. Each short names a partition
+  pin net and a net that crosses a partition in a band (net25204 runs from
+  x = 331 um to 177 um at y = 203 um, over u_part1).
+* The ir check draws the partitions' current at their M6 supply pins and
+  reads its worst drop there, 29.4 mV at u_part3. The rows without an M5
+  strap beside the operation SRAMs (T15's 14.3 mV) are gone.
+
+3.2 The project's scripts on T16r
+---------------------------------
+
+The scripts ran on the final netlists and databases of S6 and T16r from the
+scratch checkout, with the sign-off run's SPEF where they read one.
+
+=====================  ==========================================================
+Script                 Result
+=====================  ==========================================================
+reset_x.sh taupe_lu    pass, 9 of 9 control outputs known (42 s)
+scan_shift.sh          pass, 8 chains of 4,021 to 4,026 flops, 161,782 bits with
+taupe_lu               the capture-to-shift and shift-to-capture switches (626 s)
+slvt_share.py          pass, 0 of 256,476 cells in all
+flat_timing.sh         fail: func and capture SS setup -77.7 ps (49 endpoints) and
+                       hold -25.5 ps, func and capture FF hold -19.5 ps, shift FF
+                       hold -48.4 ps (5 endpoints); shift SS met
+clock_skew.sh          fail: clk 197.8 ps at SS and 157.0 ps at FF in func,
+                       clk_shift0 581.8 ps at SS in shift (clk_shift1 to 3 met,
+                       40.5 to 61.3 ps), against 100 ps
+ir_both_loads.sh       fail at 1.25 times the load on one figure: partition VSS
+                       0.77% against its 0.75% share; top VDD 1.35% and VSS 1.16%
+                       (share 2.25%); 2.13% in all against 3% (shift 0.43%);
+                       67 min at three threads
+=====================  ==========================================================
+
+The top's IR at both loads fell from 2.24% and 2.61% (T15) to 1.35% and
+1.16% once the rows beside the SRAMs met an M5 strap.
+
+.. code-block:: text
+
+   IR taupe_lu functional top     VDD   9.48 mV  1.35%  power  236.95 mW  39 sources
+   IR taupe_lu functional top     VSS   8.10 mV  1.16%  power  236.95 mW  42 sources
+   IR sum      functional  14.89 mV ( 2.13%) against 3.0%
+   IR sum      shift        2.98 mV ( 0.43%) against 3.0%
+
+The clk_shift0 skew comes from the delay chains that the tree builder puts
+on clk ahead of the clock muxes for func. In shift all muxes take phase 0,
+so the chains ahead of them no longer count, while those behind the
+partition pins still do. The balance for func belongs behind the muxes, as
+clk_axi's now is.

@@ -12,12 +12,14 @@ test control, 4 operation SRAMs).
 
 The design is **not signed off**. The partition is routed, has a GDS and
 its hand-off views, and its full sign-off run ends in SIGNOFF PASS (runs S6
-and S7, 28 checks, on a rebuild from the committed files). The top has a
-routed database, a GDS and a first full sign-off run (T15), made on a
-database finished without its ECO stage. That run ends in SIGNOFF FAIL with
-15 open checks, among them setup and hold in func, a capture-mode path of
--850.7 ps from the scan enable register, six shorts and one spacing
-violation (runs/signoff.rst, section 2.1).
+and S7, 28 checks, on a rebuild from the committed files). The top's latest
+build (T16) is routed by the make flow. Its ECO stage stalled in detailed
+routing, so its full sign-off run (T16r) was made on the routed database
+finished by hand without the ECO. That run fixes T15's capture and shift
+paths and ends in SIGNOFF FAIL with func setup of -21.8 ps and hold of
+-28.5 ps, 70 slew misses, four shorts and one spacing violation, and IR of
+4.2% at the partitions' supply pins among its open checks
+(runs/signoff.rst, section 3).
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -25,26 +27,27 @@ violation (runs/signoff.rst, section 2.1).
 
 Each figure below names the run that made it (runs/runs.rst and the
 records beside it) and its commit. S runs are `signoff run` on lu_part.
-S5 was run on the partition as rebuilt for T14.
+S5 was run on the partition as rebuilt for T14. T16r is the top's T16
+routed database, finished by hand without its stalled ECO stage.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu func -38.5 ps, capture -850.7 ps (missed) | S7 459bd6b; T15 459bd6b, sign-off run |
-| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu -24.5 ps at SS, -15.8 ps at FF (missed) | S7 459bd6b; T15 459bd6b |
-| Slew, capacitance, fanout | lu_part pass; taupe_lu 144 slew misses at SS against 320 ps | S7; T15 |
-| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VSS 2.047% (1.8%, missed) | S7; T15 |
-| Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 2.24% and 2.61% (share 2.25%, missed); 3.39% in all (missed) | scripts/ir_both_loads.sh on the final databases of S6 and T15 |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu M6.S.2 (2 markers) and 6 shorts (missed) | S7; T15 |
-| Skew at most 100 ps in func and each shift phase | flat: clk 196.5 ps in func, clk_shift0 795.2 ps in shift, at SS (missed) | scripts/clock_skew.sh on the final netlists of S6 and T15 |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -21.8 ps in func and capture, shift met (missed) | S7 459bd6b; T16r, sign-off run |
+| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu -28.5 ps at TT, -19.5 ps at FF in func, -42.9 ps at FF in shift (missed) | S7 459bd6b; T16r |
+| Slew, capacitance, fanout | lu_part pass; taupe_lu 70 slew misses at SS against 320 ps, clock slew 128.4 ps at 10 clock pins against 60 ps | S7; T16r |
+| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed) | S7; T16r |
+| Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S6 and T16r |
+| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu DRC pass on 395 of 1,972 windows, 4 shorts (missed) | S7; T16r |
+| Skew at most 100 ps in func and each shift phase | flat: clk 197.8 ps in func, clk_shift0 581.8 ps in shift, at SS (missed); clk_shift1 to 3 met | scripts/clock_skew.sh on the final netlists of S6 and T16r |
 | Update rate at least 3.2 on the workload | 1.126 (missed); model of the planned lane 1.600 | bench run test=workload; runs/model-rate.rst |
 | Banded matrix rate (reported) | 0.842 | bench run test=banded |
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
-| Top cells, planned 13,000 | 36,020 synthesized | T15 sign-off run, 459bd6b |
-| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S6 and T15 |
-| Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 24 (missed) and 17 | S7 and T15 sign-off runs, 459bd6b; runs/mutants.rst |
+| Top cells, planned 13,000 | 36,020 synthesized | T16r sign-off run |
+| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S6 and T16r |
+| Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 24 (missed) and 18 | S7 and T16r sign-off runs; runs/mutants.rst |
 | Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | runs/coverage.rst, 012b727 |
-| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass, 161,782 bits with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T15 |
-| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T15 |
+| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass, 161,782 bits with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T16r |
+| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T16r |
 
 ## Outlines and freeze
 
@@ -57,7 +60,9 @@ because the single register missed setup by 101.5 ps on its path across the
 routed top (run T14, runs/routing.rst, section 6). The reset timing at the
 ports is unchanged, and the top's bench passed on it (12 runs). In shift
 mode, where the reset bypasses its synchronizer, the copies spread across
-the die make a path of -886.6 ps from rst_n (T15), which is open.
+the die made a path of -886.6 ps from rst_n (T15). The shift constraints
+now bound the resets by the inputs' 3 ns budget, since the test sequence
+holds them high through every shift, and T16r meets shift setup.
 
 The frozen RTL gives these outlines. The partition's follows from 53%
 utilization at placement (`make lu_part-floorplan`, lines SIZE of its log);
@@ -122,32 +127,29 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
 The design is not signed off. Every open check has a row in
 `signoff/pending`, and the main ones are these:
 
-* The top is routed by the make flow (T15, runs/routing.rst, section 7)
-  with the core reset register in one copy a region, which removed T14's
-  reset paths. Its routed database misses setup by 38.5 ps and hold by
-  24.5 ps in func. The ECO stage repaired that to +5.2 ps and +5.2 ps
-  estimated, but its detailed route was killed for memory while a sign-off
-  run built its models beside it, so the ECO stage has still not finished
-  a detailed route. With new guides for every net its detailed route costs
-  about as much as the whole route (117 min): it needs the machine to
-  itself, or an incremental global route.
-* The first full sign-off run of the top (T15, runs/signoff.rst, section
-  2.1) was made on that routed database finished by hand without the ECO
-  stage. Beyond the timing it finds a capture-mode path of -850.7 ps from
-  the scan enable register u_phase.select_q to the scan enable pin of
-  every flop (the plan switches scan_en only with the clocks stopped, which
-  no constraint states yet), a shift-mode path of -886.6 ps from rst_n
-  through the test bypass to the farthest copy of the core reset register
-  (the copies now stand across the die), shift hold of -346.0 ps, 144 slew
-  misses, six shorts and one spacing
-  violation in the GDS, VSS IR of 2.047% against the top's 1.8%, and
-  differences from the RTL in the rtl check that equiv and gatesim do not
-  show. None of these is diagnosed beyond what that section says.
-* The project's IR script, on the final databases of S6 and T15 at 1.25
-  times the functional load, reads the partition's VSS at 0.77% against its
-  0.75% share and the top at 2.24% and 2.61% against 2.25%, 3.39% in all
-  against 3%. The top read 1.43% and 1.74% on T14, and the rise has not been
-  traced.
+* The top's latest build (T16, runs/routing.rst, section 8) is routed by
+  the make flow with capture and shift constraints that remove T15's
+  -850.7 ps and -886.6 ps paths, clk_axi balanced in both states of the
+  clock muxes, and no rows beside a macro where the core M5 straps do not
+  reach. Its ECO stage (168 hold and 31 slew buffers, 1,314 nets rerouted)
+  stalled in detailed routing at 1,521 violations from the 4th round to the
+  64th, so the ECO stage has still not given a clean database. 6f83c49
+  gives the untouched nets their old guides back, the likely cause; a trial
+  of it on T16's routed database was still running when this landed.
+* The full sign-off run of T16r (runs/signoff.rst, section 3), on the
+  routed database without the ECO, passes 16 checks, drc among them, and
+  leaves func setup at -21.8 ps, hold at -28.5 ps, shift hold at -42.9 ps on
+  functional D pins at FF, 70 slew misses, clock slew at ten reset register
+  copies that the tree builder hung on level-6 buffers, one M2 spacing
+  violation at u_part2's west edge, and four shorts where the partition's
+  M6 pin wires reach past their LEF pins into the bands that the abstract
+  leaves open to the top. Its ir check reads 4.2% at the partitions' supply
+  pins against the top's 1.8%. The rtl check still finds differences that
+  equiv and gatesim do not show; 28 flops that synthesis leaves with
+  internal names are one cause found.
+* The project's IR script now passes the top (1.35% and 1.16% against its
+  2.25% share, 2.13% in all against 3%) and fails only the partition's VSS,
+  0.77% against its 0.75% share (S6 and T16r).
 * The update rate is 1.126 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
@@ -155,21 +157,20 @@ The design is not signed off. Every open check has a row in
   gather and drain path beside the update issue).
 * Both levels are far over their planned cell counts. The specification,
   Section 15.4, gives the corrected sizes.
-* The bench catches 24 of 30 mutants at the top (17 of 20 in control
-  logic) in the T15 run; the survivors are listed in runs/mutants.rst,
-  section 5. Two of them only remove shift edges, which a bench run that
-  must also pass on the stitched netlist cannot demand, and four change no
-  output by the reasoning given there. The 12 bench runs took 34 to 48 s
-  on this machine, over the command's 40 s guide when the machine is
-  loaded.
+* The bench catches 24 of 30 mutants at the top (18 of 20 in control
+  logic) in the T16r run; the survivors are listed in runs/mutants.rst,
+  sections 5 and 6. Two of them only remove shift edges, which a bench run
+  that must also pass on the stitched netlist cannot demand, and four change
+  no output by the reasoning given there.
 * s_axi_aclk must be low when the clock select switches, or the clk_axi
   mux adds an edge (integration notes, Section 3.2). The RTL
   relies on the tester for this.
 * The project's flat timing script fails on the final netlists of S6 and
-  T15 (func setup -96.6 ps, 58 ps worse than the sign-off run with the
-  partition's Liberty views, not yet traced), and its clock skew script
-  reads 196.5 ps in func and 795.2 ps on clk_shift0 in shift at SS, against
-  100 ps (runs/signoff.rst, section 2.2).
+  T16r (func and capture setup -77.7 ps, 56 ps worse than the sign-off run
+  with the partition's Liberty views, not yet traced), and its clock skew
+  script reads 197.8 ps in func and 581.8 ps on clk_shift0 in shift at SS,
+  against 100 ps (runs/signoff.rst, section 3.2). The shift skew comes from
+  the tree builder's delay chains on clk ahead of the clock muxes.
 * The first two shift edges after scan_en rises come from clk and
   s_axi_aclk before the clock select switches, so the tester must pulse
   s_axi_aclk with clk during the switch; the scan shift bench fails the top
