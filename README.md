@@ -191,5 +191,6 @@ The design is not signed off. Every open check has a row in
   specification's figures remain the project's targets (design review,
   DR-09), and the synthesized sizes are reported against them above.
 
-CI took about 20 minutes on this machine before coverage joined it, most
-of it in the two mutation runs.
+CI (`.ci/run`) on a clean clone of 966dc14 with an empty HOME passed, 7
+passed and 0 failed, in 28.9 minutes while the machine was also running a
+detailed route; most of it goes to the two mutation runs.
