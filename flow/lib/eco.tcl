@@ -38,17 +38,11 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Each net's pins and guides ahead of the repair
+# Net pins ahead of the repair
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     set pins_before($name) [net_pins $net]
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    set guides_before($name) $guides
 }
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
@@ -140,11 +134,7 @@ if {$changed == 0} {
 # Guides
 # With the routed database's guides loaded, the resizer stopped on a net
 # whose guides reached one of its seven pins (RSZ-0074), so the repair runs
-# before any global route. The global route then gives every net new
-# guides, and every net that kept its wires gets its old guides back, so
-# that no kept wire lies outside its guides. With new guides on every net,
-# T16's detailed route stalled at 1,521 violations (1,030 shorts) from its
-# 4th round to its 64th.
+# before any global route, and every net then gets new guides.
 set_global_routing_layer_adjustment $signal_layers 0.25
 if {[info exists layer_adjustments]} {
     dict for {layer value} $layer_adjustments {
@@ -154,21 +144,6 @@ if {[info exists layer_adjustments]} {
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
 global_route -congestion_iterations $iterations -allow_congestion \
     -congestion_report_file $out/reports/congestion_eco.rpt
-set kept 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    if {![info exists guides_before($name)]} continue
-    $net clearGuides
-    foreach guide $guides_before($name) {
-        lassign $guide layer via box congested term jumper
-        set made [odb::dbGuide_create $net $layer $via $box $congested]
-        $made setIsConnectedToTerm $term
-        $made setIsJumper $jumper
-    }
-    incr kept
-}
-puts "ECO guides: $kept routed nets keep their own, $changed take new ones"
 stage_time $level/eco_global_route $start
 
 # Detailed routing
