@@ -437,11 +437,14 @@ cleared that net and started again, left 8,034 violations after its first
 round and 1,525 after its fourth, and then stayed at 1,521 (1,030 shorts,
 345 end-of-line keep-outs, 86 spacing) until its 64th round. The stage took
 79 min and its database was not used. Every net had new guides from the
-full global route, and a kept wire outside its net's new guides is the
-likely reason that the rounds changed nothing. 6f83c49 gives the nets that
-keep their wires their old guides back; its trial on T16's routed database
-had not ended when this was written. runs/taupe_lu_routed.png now shows
-T16's routed database (flow/lib/image.tcl).
+full global route, so a kept wire outside its net's new guides was the
+first suspect. A trial with the untouched nets' old guides restored
+(6f83c49) on the same routed database and repair gave 7,981, 1,953, 1,896
+and 1,518 violations in its first four rounds and then stayed at 1,514 to
+its 40th, when it was stopped. The guides are therefore not the cause, and
+the restore was taken out again (8e3750c). The stall's cause is open.
+runs/taupe_lu_routed.png now shows T16's routed database
+(flow/lib/image.tcl).
 
 The routed database was also finished without its ECO stage in a scratch
 checkout (not a make build) and timed by ``signoff run --only timing``

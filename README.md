@@ -133,9 +133,9 @@ The design is not signed off. Every open check has a row in
   clock muxes, and no rows beside a macro where the core M5 straps do not
   reach. Its ECO stage (168 hold and 31 slew buffers, 1,314 nets rerouted)
   stalled in detailed routing at 1,521 violations from the 4th round to the
-  64th, so the ECO stage has still not given a clean database. 6f83c49
-  gives the untouched nets their old guides back, the likely cause; a trial
-  of it on T16's routed database was still running when this landed.
+  64th, so the ECO stage has still not given a clean database. A trial
+  that gave the untouched nets their old guides back stalled the same way
+  (1,514), so the cause is still open.
 * The full sign-off run of T16r (runs/signoff.rst, section 3), on the
   routed database without the ECO, passes 16 checks, drc among them, and
   leaves func setup at -21.8 ps, hold at -28.5 ps, shift hold at -42.9 ps on
