@@ -442,7 +442,7 @@ first suspect. A trial with the untouched nets' old guides restored
 (6f83c49) on the same routed database and repair gave 7,981, 1,953, 1,896
 and 1,518 violations in its first four rounds and then stayed at 1,514 to
 its 40th, when it was stopped. The guides are therefore not the cause, and
-the restore was taken out again (8e3750c). The stall's cause is open.
+the restore was taken out again (1686715). The stall's cause is open.
 runs/taupe_lu_routed.png now shows T16's routed database
 (flow/lib/image.tcl).
 
