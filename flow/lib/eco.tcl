@@ -6,6 +6,9 @@ source flow/lib/setup.tcl
 source flow/lib/db.tcl
 set start [clock seconds]
 
+# Hold is repaired at the typical corner too: T17 missed it there by 3.4 ps
+# on two endpoints, and met it at SS and FF.
+set corners {ss tt ff}
 load_stage route
 set block [ord::get_db_block]
 
@@ -49,11 +52,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The margins are smaller than the global route's, since these parasitics
-# are the sign-off's own extraction.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Every net is routed again after the repair, so the margins allow for new
+# wires. T17's ECO stage repaired to its margins of 0 slew, 5 ps setup and
+# 10 ps hold, and its full route then left 85 slew misses (up to 478 ps),
+# setup at -17.6 ps and hold at -3.4 ps.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin 15 -verbose
 stage_time $level/eco_repair $start
 
 # Legalization
