@@ -121,11 +121,15 @@ reason = "value beat bits 127 to 77 are ignored by the beat format, and the AXI 
 # Scan
 # -----------------------------------------------------------------------------
 
+# u_part0's scan inputs take the top's own scan segment once stitched. In
+# functional mode the partition does not read them (its own equiv and rtl
+# checks hold its scan_en at 0), and the scan shift script drives every
+# chain through them.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_part0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement"
+reason = "scan flops are swapped in and stitched after placement, and u_part0's scan inputs then come from the top's segment"
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's
