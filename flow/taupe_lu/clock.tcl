@@ -22,6 +22,11 @@ foreach net [[ord::get_db_block] getNets] {
         $net setDoNotTouch 0
     }
 }
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match split_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Dummy loads are left out: the builder takes them from a library with no
 # physical master when two corners are loaded (CTS-0118).

@@ -82,6 +82,8 @@ foreach net [$block getNets] {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_main -load_pins $pin \
             -buffer_name split_$split -net_name split_net_$split
         [$iterm getNet] setDoNotTouch 1
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lappend split_sites [list [[[$iterm getNet] getFirstOutput] getInst] [$iterm getInst] $pin_y]
         incr split
     }
 }
@@ -124,6 +126,60 @@ place_south_pins $south [expr {$die_width / 2.0}] 0.384 M5
 # worst VSS drop of the die (14.3 mV above u_op_ram[2]).
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x 1.0 -halo_width_y 2.6
+
+# Split buffers
+# Each is locked in its partition's west channel, in the row of its pin,
+# until the tree is built. Left to the placer, u_part0's went east of it,
+# and their nets crossed the partition: about 300 um with no site for a
+# buffer, and up to 722 ps of slew at the pin (T18a).
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match *TAP* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set locked 0
+foreach site $split_sites {
+    lassign $site buffer part pin_y
+    set width  [[$buffer getMaster] getWidth]
+    set edge   [[$part getBBox] xMin]
+    set row {}
+    foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} continue
+        if {[$box xMax] > $edge || [$box xMax] < $edge - round(2 * $channel * $dbu)} continue
+        set row $candidate
+    }
+    if {$row eq ""} {
+        error "no row west of [$part getName] at y [expr {$pin_y / double($dbu)}] for [$buffer getName]"
+    }
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set x [expr {[$box xMax] - $width}]
+    if {[info exists next_x($row_y,$edge)]} {
+        set x [expr {$next_x($row_y,$edge) - $width}]
+    }
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+            lassign $span x0 x1
+            if {$x < $x1 && $x + $width > $x0} {
+                set x [expr {$x0 - $width}]
+                set moved 1
+            }
+        }
+    }
+    if {$x < [$box xMin]} {
+        error "row west of [$part getName] at y [expr {$row_y / double($dbu)}] is full"
+    }
+    set next_x($row_y,$edge) $x
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus LOCKED
+    incr locked
+}
+puts "SPLIT $locked buffers locked west of their partitions"
 
 # -----------------------------------------------------------------------------
 # Bumps
