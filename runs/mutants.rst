@@ -268,11 +268,38 @@ outputs and the partitions' inputs carry shifted data in the window, while
 the partitions run from their RTL and scan_out stays 0. No port shows the
 phase edges alike on the RTL and on that netlist, so the check was not kept.
 
-7. Open
-=======
+7. Program in the shift window
+==============================
 
-The top misses the bar over all modules with 24 of 30. Of its six
-survivors, four change no output that the rules allow a program to reach,
-and two remove shift edges only, which the scan shift test through every
-chain on the final netlist answers. The ``mutants`` row of taupe_lu in
-signoff/pending stays.
+In ``test=reset_both`` the bench now writes START to CTRL and reads STATUS
+near the end of the shift window, for 80 phase-0 edges. Without chains
+(the RTL and the synthesized netlist) the top and every partition keep
+working on their own phases, so the window must answer an ID read with
+OKAY and the stored end program must show DONE; on the RTL it does after
+about 51 edges. A stitched netlist shifts its output registers instead.
+The factor port holds the last factor while no factorization runs (a fact
+of top_factors), and the window reads only ID and STATUS, so a move of the
+factor port or any other read data marks chains, and the window's results
+are then not judged (a ``note:`` line says so). The gatesim check
+(``--only gatesim``, gsim9, 24 of 24 items in 330 s) judged the window on
+the synthesized netlist and passed, and printed the note on T17's final
+netlist in all four runs of the case.
+
+The check catches both phase-clock survivors, each in
+``test=reset_both,seed=3``: cell_clock_mux.sv:22 (phase 3 stuck at 1 at
+u_part3's mux) leaves the end program unfinished, and top_phase.sv:37
+(the phase count compared against 0) answers no ID read. The runs
+``signoff run signoff/taupe_lu.toml -j 3 --only design,bench,mutants``
+(mut9/2 and mut9/3) reported these figures (report.json).
+
+.. code-block:: text
+
+   all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The twelve bench runs simulate 508.5 us against 507.7 us before. The
+four survivors over all modules and the two control survivors are those of
+section 5; for each, reading the RTL found no input that changes an
+output. The check has a weakness: on the RTL, a fault that moves the factor
+port or returns other read data in the window turns the check off, with a
+note, rather than failing it.

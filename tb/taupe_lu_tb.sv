@@ -64,6 +64,9 @@ module taupe_lu_tb;
   // clk_shift3 rises three clk edges after clk_shift0
   localparam int  LAST_PHASE_EDGE = 3;
 
+  // Phase-0 edges for the end program started in the shift window
+  localparam int  PROGRAM_SHIFTS  = 80;
+
   // BUSY ends within 8 cycles of the last factor, or 100 after a halt
   localparam int HALT_IDLE_EDGES = 100;
 
@@ -293,6 +296,27 @@ module taupe_lu_tb;
   always @(clk_tick)
     if (shift_clocking)
       scan_in = 8'($urandom);
+
+  // Without chains the top and every partition keep working on their
+  // phases, so the window's reads are answered and its end program ends.
+  // A stitched netlist instead shifts the output registers. The factor port
+  // holds the last factor while no factorization runs (an RTL fact), and
+  // the window reads only ID and STATUS, so a move of the factor port or
+  // other read data marks chains, and the window's results are not judged.
+  logic [86:0]  window_factor   = '0;
+  bit           chains_seen     = 0;
+  bit           id_answered     = 0;
+  bit           done_answered   = 0;
+
+  always @(clk_tick)
+    if (shift_clocking) begin
+      if (fac_data_s[86:0] != window_factor || (rdata_s[31:5] != 0 && rdata_s != ID_VALUE))
+        chains_seen = 1;
+      if (rvalid_s && rresp_s == 2'(OKAY) && rdata_s == ID_VALUE)
+        id_answered = 1;
+      if (rvalid_s && rresp_s == 2'(OKAY) && rdata_s[31:5] == 0 && (rdata_s & DONE) != 0)
+        done_answered = 1;
+    end
 
   // ---------------------------------------------------------------------------
   // Stream and scoreboard state
@@ -2316,12 +2340,25 @@ module taupe_lu_tb;
     s_axi_bready  = 1;
   endtask
 
-  // Shift mode is judged by its clocking alone. A stitched netlist shifts
-  // every scanned register while scan_en is high, so the traffic and resets
-  // in the window only give the RTL's outputs something to move with. Both
-  // domains are then reset in capture mode and the operation SRAM, which
-  // takes writes from the shifted state, is written again. The sequence
-  // overwrites operation 0 and ends the run.
+  // START written again and again, and STATUS read, both answered or not
+  task automatic shift_program_traffic();
+    s_axi_araddr  = STATUS;
+    s_axi_awaddr  = CTRL;
+    s_axi_wdata   = START;
+    s_axi_wstrb   = 4'hF;
+    s_axi_arvalid = 1;
+    s_axi_awvalid = 1;
+    s_axi_wvalid  = 1;
+    s_axi_rready  = 1;
+    s_axi_bready  = 1;
+  endtask
+
+  // Shift mode is judged by its clocking, and without chains also by its
+  // results. A stitched netlist shifts every scanned register while scan_en
+  // is high, so there the traffic and resets in the window only give the
+  // outputs something to move with. Both domains are then reset in capture
+  // mode and the operation SRAM, which takes writes from the shifted state,
+  // is written again. The sequence overwrites operation 0 and ends the run.
   task automatic shift_clocking_sequence();
     logic [31:0] cycles_functional;
     logic [31:0] cycles_capture;
@@ -2348,6 +2385,10 @@ module taupe_lu_tb;
     powered        = 0;
     scan_en        = 1;
     shift_origin   = edge_count;
+    window_factor  = fac_data_s[86:0];
+    chains_seen    = 0;
+    id_answered    = 0;
+    done_answered  = 0;
     shift_clocking = 1;
     last_period    = 0;
     scan_in        = 8'($urandom);
@@ -2368,6 +2409,18 @@ module taupe_lu_tb;
     shift_edges(1);
     shift_traffic();
     shift_edges(SETTLE_SHIFTS);
+
+    // The stored end program passes every lane on its own phase
+    step = "shift mode, end program started on the phases";
+    shift_program_traffic();
+    shift_edges(PROGRAM_SHIFTS);
+    axi_idle();
+    if (chains_seen)
+      $display("note: output registers shifted in the window, so its reads and program are not judged");
+    else if (!id_answered)
+      fail("no ID read answered in the shift window");
+    else if (!done_answered)
+      fail($sformatf("end program started in the shift window not done after %0d phase-0 edges", PROGRAM_SHIFTS));
 
     // scan_en falls in the first cycle of the last period, and the clock
     // stops at the falling edge after the select turns off
