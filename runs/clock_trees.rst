@@ -151,3 +151,62 @@ own beside it where its net also feeds tree buffers or its driver lies
 over 60 um away. T16r had 10 pins over the 60 ps clock slew at TT (128.4 ps
 at u_reset_core.g_copy[4], 143.7 um from its level-6 buffer). In T17 eight
 pins got one, u_reset_core.g_copy[4] among them.
+
+5. Late sinks and the shift balance (tree stage only)
+=====================================================
+
+The flat skew script read 187.6 ps for clk at SS and 322.9 ps for
+clk_shift0 on T17 (runs/signoff.rst, section 5.2). The late latencies of
+T17's top registers (func, SS, flat) span 842 to 1,030 ps, with a median
+of 868 ps and a 99th percentile of 961 ps, and the partitions' registers
+852 to 904 ps. Three groups stand out.
+
+* u_phase.select_q and the 24 lockup latches take the falling edge. The
+  tree builder balances rising edges, and through the long chains of delay
+  buffers ahead of them each stage passes the falling edge about 4.5 ps
+  later at SS, and hardly later at FF. select_q, behind 31 such buffers,
+  was 127 ps later on its active edge than on the rising one.
+* About 70 crossbar registers sit in the top channel, above the
+  partitions, while their level-6 tree buffers sit in the middle channel.
+  Each cluster hangs on a wire of 100 to 180 um, where repair_clock_nets
+  put a BUFx24, and its leaf stage takes 47 to 53 ps against about 30 ps
+  elsewhere. These registers came 80 to 110 ps after the median. They
+  launch the crossbar's paths into u_part0, so the lateness costs those
+  paths setup as well (runs/routing.rst, section 10).
+* In shift, the balance gave u_part0's original mux, which clocks only
+  lockup latches, the same phase-input arrival as its clone, behind which
+  the partition adds about 310 ps. The latches opened about 320 ps before
+  the core's registers.
+
+The change to flow/taupe_lu/balance.tcl and clock.tcl measures each mux of a phase on its own registers, or
+on its partition's pin plus internal latency, at SS and FF, and adds delay
+on its phase input until both corners meet the latest mux. A new step
+moves register groups more than 40 ps after the mean at their active edge
+to a net higher up their own path, with no new wire over 90 um, and gives
+a group that still lies outside the span a copy of its driver. A measure
+of the tree stage (top registers with propagated clocks and placement
+estimates, each partition counted at its pin plus its latency.txt figure)
+gave these spreads in ps. On the tree of T18a (T17's floorplan with the
+new partition views) it read 190.7 ps for clk at SS, 104.6 ps at FF and
+334.5 ps for clk_shift0 at SS, where the flat script had read 187.6 ps,
+109.8 ps and 322.9 ps on T17's routed netlists; its absolute latencies run
+75 to 80 ps later than flat at SS.
+
+===========  ======  =================  =================
+Clock        Corner  T19's tree         with the change
+===========  ======  =================  =================
+clk          SS      190.7              87.7
+clk          FF      111.3              103.4
+clk_shift0   SS      309.7              160.9
+clk_shift0   FF      241.4              88.6
+clk_shift1   SS      104.6              20.0
+clk_shift2   SS      78.4               22.6
+===========  ======  =================  =================
+
+The tree stage with the change reads -28.1 ps setup and -3.0 ps hold
+(T19: -39.8 ps and -3.0 ps), with 3,151 hold buffers against 3,408. It
+does not meet 100 ps at FF in func, where select_q stays 22 ps below every
+other pin, since no tap on its chain suits both corners. clk_shift0 at SS
+is still 160.9 ps on T19's floorplan, against 81.9 ps on T18a's. The
+change has not been routed, and no flat figure exists for it. The tree
+measure is a scratch script, not part of the flow.

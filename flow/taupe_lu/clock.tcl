@@ -48,17 +48,16 @@ source flow/taupe_lu/balance.tcl
 balance_clock_trees clk $build/lu_part/reports/latency.txt u_clock_core.u_mux/Y clk u_clock_core.u_mux/Y
 balance_related_clock clk $partition u_clock_core.u_mux/Y clk_axi u_clock_axi.u_mux/Y u_clock_axi.u_mux/A1
 
+isolate_register_sinks {clk clk_axi} 60.0
+align_late_sinks clk 40.0 90.0 10.0
+
 # The shift phases: phase 0 clocks the core's and the AXI bridge's
 # registers and u_part0's, the others one partition each.
 set internal $build/lu_part/reports/latency.txt
 set phase_pins {}
-set shift_muxes [list \
-    u_clock_core.u_mux [list mean_latency clk $partition ss] {} \
-    u_clock_axi.u_mux [list mean_latency clk_axi $partition ss] {}]
+set shift_muxes {u_clock_core.u_mux u_clock_axi.u_mux}
 for {set q 0} {$q < 4} {incr q} {
     lappend phase_pins phase$q "u_phase.g_phase\\\[$q\\\].u_buffer.u_buffer/Y"
-    lappend shift_muxes "g_part_clock\\\[$q\\\].u_clock_part.u_mux" [list partition_latency u_part$q $internal] u_part$q/clk
+    lappend shift_muxes "g_part_clock\\\[$q\\\].u_clock_part.u_mux"
 }
-balance_shift_phases $phase_pins $shift_muxes
-
-isolate_register_sinks {clk clk_axi} 60.0
+balance_shift_phases $phase_pins $shift_muxes $internal
