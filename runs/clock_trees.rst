@@ -29,15 +29,15 @@ The table gives the figures after repair at the slow corner, estimated from
 placement. Skew is OpenROAD's setup skew for clk, hold the worst hold slack
 after legalization.
 
-==========================  ============  ============  ======  =======  =======
-Macro clock pins            Hold buffers  Hold misses   Skew    Setup    Hold
-                                          before repair  ps     WNS ps   WNS ps
-==========================  ============  ============  ======  =======  =======
-on the nearest leaf         6,025         4,096         157.6   -2.4     -10.9
-own BUFx4, parent net       5,377         3,883         145.2   +10.0    +14.6
-own BUFx12, two levels up   4,706         3,630         106.4   +10.5    +14.8
-same, pins on M4 tracks     4,568         n/a           103.2   +10.3    +14.6
-==========================  ============  ============  ======  =======  =======
+==========================  ============  =============  ======  =======  =======
+Macro clock pins            Hold buffers  Hold misses    Skew    Setup    Hold
+                                          before repair   ps     WNS ps   WNS ps
+==========================  ============  =============  ======  =======  =======
+on the nearest leaf         6,025         4,096          157.6   -2.4     -10.9
+own BUFx4, parent net       5,377         3,883          145.2   +10.0    +14.6
+own BUFx12, two levels up   4,706         3,630          106.4   +10.5    +14.8
+same, pins on M4 tracks     4,568         n/a            103.2   +10.3    +14.6
+==========================  ============  =============  ======  =======  =======
 
 Most of the remaining hold buffers sit on the xb_rx_data input registers,
 whose port minimum delay is 0 ps against the mean clock arrival, and on the
@@ -127,7 +127,7 @@ phase from its generator's output pin with a clock of the session's own,
 and delays the B1 input of each mux until the shift latency of its
 registers (B1 arrival plus the latency below the mux in func) comes within
 20 ps of the latest of its phase. The tree builder cloned u_part0's mux
-(clone_1_ drives u_part0/clk, the original its lockup latches), so a mux
+(``clone_1_`` drives u_part0/clk, the original its lockup latches), so a mux
 stands for its family: the member ahead of the partition's clock pin is
 measured and every member's B1 gets the arrival it needs. The first two
 builds of this change missed the clone (commits 6f7674c and 06e54c4 fix
@@ -205,7 +205,7 @@ clk_shift2   SS      78.4               22.6
 
 The tree stage with the change reads -28.1 ps setup and -3.0 ps hold
 (T19: -39.8 ps and -3.0 ps), with 3,151 hold buffers against 3,408. It
-does not meet 100 ps at FF in func, where select_q stays 22 ps below every
+does not meet 100 ps at FF in func, where on T18a's tree select_q stayed 22 ps below every
 other pin, since no tap on its chain suits both corners. clk_shift0 at SS
 is still 160.9 ps on T19's floorplan, against 81.9 ps on T18a's. The
 change has not been routed, and no flat figure exists for it. The tree

@@ -529,3 +529,62 @@ gone. runs/taupe_lu_routed.png now shows T17's ECO database.
 
 While the ECO stage ran, the routed database was finished without it in a
 scratch worktree (T17r, runs/signoff.rst, section 4).
+
+10. Partition inputs and split buffers (T18, T19)
+=================================================
+
+T18 is the make build of 034b154. Its partition views carry a 200 ps
+max_transition on every data input, with setup checks built at that
+transition and hold checks at 0 ps, and its LEF takes the edge pins' own
+M6 wires into their ports (runs/signoff.rst, section 6.1). Its ECO stage
+keeps margins of 20% slew, 15 ps setup and 15 ps hold, and repairs hold at
+TT as well.
+
+With the input limits in view, the tree stage and global route found
+u_part0's crossbar inputs failing. After the global route's repair, setup
+read -181.4 ps, where the setup repair alone had reached -8.0 ps before
+897 hold buffers went in. The worst path (flow estimates) runs from
+u_crossbar.broadcast_value[217], clocked 127 ps after u_part0's registers,
+through eleven buffers to u_part0/xb_rx_data[217], whose last net of
+43.9 fF crosses the partition from the channel east of it to its west
+edge.
+
+The floorplan splits every shared row bus into one buffer a partition
+(1,472 in all), and the placer had put some of u_part0's east of the
+partition. Since 95a2c7b each split buffer is locked in the west channel
+of its own partition, in the row of its pin, until the tree stage frees
+it. A scratch build of the same flow with that change (T19a) gave the
+figures below.
+
+==================================  ===================  ===================
+Stage (flow estimates)              T18                  T19a
+==================================  ===================  ===================
+place, setup WNS                    -5.4 ps              -103.0 ps
+cts, setup / hold WNS               -225.3 / +6.1 ps     -39.8 / -3.0 ps
+global route, first                 -206.4 / -37.7 ps    -118.2 / -23.1 ps
+global route overflow               465                  721
+global route, repaired              -181.4 / +5.1 ps     -26.2 / +13.4 ps
+hold buffers at global route        897                  372
+partition inputs over 200 ps        31 (tree stage)      3 (global route)
+==================================  ===================  ===================
+
+The placed figure of T19a is worse: its worst path (ideal clocks) runs
+from u_crossbar.broadcast_value[251] through five BUFx2 and BUFx3 of the
+placement repair to its split buffer in u_part0's west channel, and the
+tree stage's repair takes it back. The
+three inputs still over 200 ps are scan inputs of u_part3 driven by
+lockup latches. T18 was stopped in its detailed route's first optimization
+round (15,957 violations after the first round, against T17's 16,090, so
+the wider pins did not hinder routing), and T19 was built from its
+floorplan.
+
+T19, the make build of 95a2c7b, repeats T19a's figures to the global
+route exactly. Its detailed route took 63.3 min and ended with one short
+after 64 rounds (fo_data[47] against VDD on M7 at u_part0's east edge,
+x 166.9 um), where the violations had gone 15,495, then down to 1 by the
+25th round. The ECO stage's extraction read -33.0 ps setup and -25.0 ps
+hold over SS, TT and FF (TNS -656.4 ps). Its repair fixed 283 slew
+violations (345 buffers), 97 setup endpoints to +15.2 ps and 277 hold
+endpoints from -33.2 ps to +15.0 ps (about 350 hold buffers), changed
+1,458 nets, and routed every signal net
+again.

@@ -604,3 +604,70 @@ g_lockup[0], behind u_part0's original mux, at 1,377.9 ps against the
 core's registers up to 1,700.9 ps), while u_part0's 6,422 span 32.1 ps: the
 shift balance lines up the muxes' families but the original of u_part0's
 mux drives only latches, which sit early.
+
+6. Partition boundary, T18
+==========================
+
+6.1 Slew at the partition inputs
+--------------------------------
+
+The partition's timing views give its input pins no max_transition, and
+the top's SDC sets none either, so the cell libraries' 320 ps limit ends
+at the abstract's pins. Neither the top's repair nor its sign-off judged
+the slew there. A probe on T17's final database (SS, func, the finish
+stage's SPEF) read the slew at each of the 1,816 partition input pins.
+
+============  =====================  =====================================
+Slew over     T17's final database   T18a, tree stage with the new views
+============  =====================  =====================================
+100 ps        1,153                  566
+150 ps        843                    44
+200 ps        758                    31
+320 ps        588                    15
+worst         1,168.1 ps             721.9 ps
+============  =====================  =====================================
+
+The worst nets run from the crossbar's registers to u_part0's row-bus
+pins, which lie on the partition's west edge. On T17 the sign-off run's
+electrical check listed none of them, and the flat timing script found
+their paths 53 to 90 ps worse than the abstract did (section 3.3).
+
+The abstract (flow/lib/abstract.tcl, 5325521) now writes two models a
+corner: one with every data input at 200 ps, whose setup checks it keeps,
+and one at 0 ps, whose hold checks it keeps, since a sharper input makes
+hold worse. Each data input gets a max_transition of 200 ps, so the top
+must drive it within the slew that its setup check assumes. The clock
+port enters at 60 ps, against the 40 to 90 ps that T17's tree gave it.
+For ld_data[63] at SS the setup check moved from -95.7 ps to -65.7 ps, and
+the hold check from 123.3 ps to 137.5 ps, since the clock's slower entry
+makes the partition's own tree later.
+
+T18a is the top's place and tree stages of 034b154's flow on T17's
+floorplan database with the new views, run in a scratch folder. Its
+placement repair found 1,479 slew violations (T17: 1,472), and its tree
+stage ended at -131.0 ps setup and +9.0 ps hold (T17: -214.7 ps and
++9.6 ps). The 31 pins still over 200 ps are 25 of u_part0's crossbar
+inputs (xb_rx_data[211] to [250]) and six lockup-latch scan inputs of
+u_part2 and u_part3. Each crossbar net runs from a buffer in the channel
+east of u_part0, at 103 to 171 um, up to the top band and across the
+partition to its west edge (about 300 um with no site for a buffer).
+
+6.2 Scan inputs in the functional comparison
+--------------------------------------------
+
+The equiv row had been taken as a fault of the command, since
+[[inserted]] ports takes only ports. Its hold key takes instance pins as
+well. With ``"u_part0/scan_in*" = 0`` added there (034b154), the run
+``signoff run ... --only equiv,rtl`` on T17's netlists (eqv9) gave these
+lines.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 25 s
+   PASS  rtl          6 of 6 items passed, 117 s
+           note: compared only with scan_en = 0, test_mode = 0, u_part0/scan_in* = 0
+
+The rtl check's s_axi_bresp[1] passes as well, so its earlier miss came
+from the differing scan inputs and not from the merged register. u_part0
+does not read its scan inputs in functional mode, and the scan shift
+script drives every chain through them.

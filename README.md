@@ -12,14 +12,14 @@ test control, 4 operation SRAMs).
 
 The design is **not signed off**. The partition is routed, has a GDS and
 its hand-off views, and its full sign-off run ends in SIGNOFF PASS (runs S6
-to S8, 28 checks; S8 on a make rebuild). The top's latest build (T17,
-runs/routing.rst, section 9) runs through the whole make flow: its detailed
-route and its ECO stage, which routes every net again after the repair,
-both end with no violation. Its full sign-off run (runs/signoff.rst,
-section 5) passes clocks, routing, the shift timing and the rtl check's
-register comparison, and still misses func setup by 17.6 ps, hold by
-3.4 ps at TT, 85 slew limits, three LVS shorts at the partition's pin wires
-and the ir check at the partitions' supply pins (4.2%).
+to S8, 28 checks; S8 on a make rebuild). The top's last full sign-off run
+is T17's (runs/signoff.rst, section 5). Since then the partition's views
+give every data input a 200 ps transition limit, with setup checks built at
+that transition, which showed the top driving u_part0's crossbar inputs at
+up to 1,168 ps across the partition; the top's row-bus split buffers are
+now locked in their partitions' channels, and T19 (runs/routing.rst,
+section 10) is the first routed build with both. equiv and rtl now pass
+on T17's netlists, and the top's bench catches 26 of 30 mutants.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -45,7 +45,7 @@ the ECO stage, in a scratch worktree.
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
 | Top cells, planned 13,000 | 35,653 synthesized | T17 |
 | SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T17 |
-| Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 24 (missed) and 18 | S7 and T17 sign-off runs; runs/mutants.rst |
+| Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 26 and 18 (met) | S7 sign-off run; mutants runs mut9/2 and mut9/3, 0fa793d; runs/mutants.rst |
 | Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | runs/coverage.rst, 012b727 |
 | Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass, 161,618 bits with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T17r |
 | No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T17r |
@@ -156,11 +156,12 @@ The design is not signed off. Every open check has a row in
   gather and drain path beside the update issue).
 * Both levels are far over their planned cell counts. The specification,
   Section 15.4, gives the corrected sizes.
-* The bench catches 24 of 30 mutants at the top (18 of 20 in control
-  logic) in the T17 run; the survivors are listed in runs/mutants.rst,
-  sections 5 and 6. Two of them only remove shift edges, which a bench run
-  that must also pass on the stitched netlist cannot demand, and four change
-  no output by the reasoning given there.
+* The bench catches 26 of 30 mutants at the top (18 of 20 in control
+  logic) since its shift-window program check (runs/mutants.rst, section
+  7). That check turns itself off, with a note, where the window's ports
+  show shifted registers, as on a stitched netlist, so on the RTL a fault
+  that moves them in the window escapes it. The four survivors change no
+  output by the reasoning given in runs/mutants.rst, section 5.
 * s_axi_aclk must be low when the clock select switches, or the clk_axi
   mux adds an edge (integration notes, Section 3.2). The RTL
   relies on the tester for this.
@@ -188,8 +189,6 @@ The design is not signed off. Every open check has a row in
   specification's figures remain the project's targets (design review,
   DR-09), and the synthesized sizes are reported against them above.
 
-CI (`.ci/run`) on a clean clone of 6f7674c with an empty HOME passed, 7
-passed and 0 failed, in 26.7 minutes while the machine was also building
-the top's clock tree; most of it goes to the two mutation runs. The later
-commits change the top's tree script, the abstract back to its earlier
-form, the top's floorplan and scan rule, and records.
+CI (`.ci/run`) on a clean clone of 0fa793d with an empty HOME passed, 7
+passed and 0 failed, in 19.0 minutes while the machine was also routing
+the top; most of it goes to the two mutation runs.
