@@ -204,7 +204,10 @@ clk_shift2   SS      78.4               22.6
 ===========  ======  =================  =================
 
 The tree stage with the change reads -28.1 ps setup and -3.0 ps hold
-(T19: -39.8 ps and -3.0 ps), with 3,151 hold buffers against 3,408. It
+(T19: -39.8 ps and -3.0 ps), with 3,151 hold buffers against 3,408. Its
+global route (scratch build comb9) overflows 494 times against T19's 721
+and reads -18.3 ps setup and +9.5 ps hold after repair, with 510 hold
+buffers (T19: -26.2 ps, +13.4 ps, 372). It
 does not meet 100 ps at FF in func, where on T18a's tree select_q stayed 22 ps below every
 other pin, since no tap on its chain suits both corners. clk_shift0 at SS
 is still 160.9 ps on T19's floorplan, against 81.9 ps on T18a's. The
