@@ -588,3 +588,10 @@ violations (345 buffers), 97 setup endpoints to +15.2 ps and 277 hold
 endpoints from -33.2 ps to +15.0 ps (about 350 hold buffers), changed
 1,458 nets, and routed every signal net
 again.
+
+The ECO stage's full route then went 15,525, 2,527, 1,362, 156, 106, 99
+and 41 violations, and stayed at 38 (30 M6 shorts, 2 each on M2 to M5)
+from the 8th to the 21st round, at about a minute a round. It was stopped
+there, and T19's routed database was finished without it in a scratch
+worktree (T19r, runs/signoff.rst, section 6.3). runs/taupe_lu_routed.png
+now shows T19r's final database.

@@ -671,3 +671,67 @@ The rtl check's s_axi_bresp[1] passes as well, so its earlier miss came
 from the differing scan inputs and not from the merged register. u_part0
 does not read its scan inputs in functional mode, and the scan shift
 script drives every chain through them.
+
+6.3 T19r full run
+-----------------
+
+T19's ECO stage stopped in its detailed route: after the repair (283 slew
+violations, setup to +15.2 ps, hold to +15.0 ps on the routed parasitics,
+1,458 nets changed) the full route went 15,525, 2,527, 1,362, 156, 106,
+99, 41 and then stayed at 38 (30 M6 shorts) from the 8th to the 21st
+round, and was stopped there. T19r is T19's routed database finished
+without the ECO stage in a scratch worktree of 0fa793d, T19's flow. The run
+``signoff run signoff/taupe_lu.toml -j 5 --record`` on it gave these
+checks that did not pass.
+
+=============  ====================================================================
+Check          T19r
+=============  ====================================================================
+slack          func and capture setup -33.0 ps at SS (46 endpoints, 656.4 ps in all,
+               u_pivot.g_max[3].u_queue.read_ptr[1] to u_pivot.pair_max_high[2]);
+               hold -18.6 ps at SS, -19.8 ps at TT and -10.4 ps at FF
+               (u_crossbar.source_value[179] to the scan input of
+               u_axi.write_data[12]); shift hold -1.7 ps at FF on 2 endpoints
+electrical     111 slew misses at SS in each mode (53 at TT, 38 at FF), worst
+               519.8 ps at place24017/A; u_part3/scan_in[0] reads 306.3 ps at TT
+               against its 200 ps
+routing        1 short on M7, VDD and fo_data[47] at (166.928, 224.656) um, at
+               u_part0's east edge, where the route reached the widened pin
+               from M7 beside a VDD strap
+lvs            the same short; T17's three shorts at the pin wires are gone
+ir             passes at VDD 0.98% and VSS 0.68%, but the four partitions drew
+               no current: the partition's run S8 had been made on a GDS that
+               the partition's rebuild in this session wrote again (its hash
+               differs, the database's does not), so the run took lu_part's
+               power as 0 (the check's note says so)
+=============  ====================================================================
+
+equiv and rtl pass (6 of 6 items each), as do bench, gatesim, coverage,
+clocks, constrained, exceptions, sdc, corners (the views), parasitics,
+power, macros, grid, placement, crossings, structure, size and design.
+
+6.4 Project scripts on T19r
+---------------------------
+
+=====================  ==========================================================
+Script                 Result
+=====================  ==========================================================
+flat_timing.sh         fail: func and capture SS setup -33.0 ps (46 endpoints,
+                       TNS -644.2 ps), the sign-off run's own worst; hold
+                       -23.2 ps at SS and -20.3 ps at FF; shift hold -1.7 ps at
+                       FF. T17 read -141.2 ps setup on top-to-partition paths
+clock_skew.sh          fail: clk 204.9 ps at SS and 149.4 ps at FF in func,
+                       clk_shift0 298.8 ps and 250.6 ps, clk_shift1 113.8 ps at
+                       SS (the change of runs/clock_trees.rst, section 5, is
+                       not in T19)
+reset_x.sh taupe_lu    pass
+scan_shift.sh          pass through every chain of the top
+taupe_lu
+check_floorplan.tcl    pass
+slvt_share.py          pass, 0% (--stage final)
+=====================  ==========================================================
+
+Flat timing and the sign-off run now agree on setup: the partition views'
+input checks no longer hide the top-to-partition paths, which the split
+buffers in the channels brought within the limit. Hold reads 5 to 10 ps
+worse flat than through the views.

@@ -12,14 +12,16 @@ test control, 4 operation SRAMs).
 
 The design is **not signed off**. The partition is routed, has a GDS and
 its hand-off views, and its full sign-off run ends in SIGNOFF PASS (runs S6
-to S8, 28 checks; S8 on a make rebuild). The top's last full sign-off run
-is T17's (runs/signoff.rst, section 5). Since then the partition's views
-give every data input a 200 ps transition limit, with setup checks built at
-that transition, which showed the top driving u_part0's crossbar inputs at
-up to 1,168 ps across the partition; the top's row-bus split buffers are
-now locked in their partitions' channels, and T19 (runs/routing.rst,
-section 10) is the first routed build with both. equiv and rtl now pass
-on T17's netlists, and the top's bench catches 26 of 30 mutants.
+to S8, 28 checks). The top's latest full sign-off run is T19r's
+(runs/signoff.rst, section 6.3): T19's routed database without its ECO
+stage, whose detailed route stopped at 38 violations. The partition's views
+now give every data input a 200 ps transition limit with setup checks built
+at that transition, and the top's row-bus split buffers are locked in their
+partitions' channels, so flat timing and the sign-off run agree on setup
+(-33.0 ps) where T17 read -141.2 ps flat. equiv, rtl, bench, gatesim and
+coverage pass, and the top's bench catches 26 of 30 mutants. Setup, hold,
+slew, one M7 short at u_part0's pin wires, the clock skew and the top's IR
+remain.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -33,22 +35,22 @@ the ECO stage, in a scratch worktree.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -17.6 ps in func and capture, shift met (missed) | S8 2e4bdda; T17 6daf150, sign-off run |
-| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu met at SS and FF, -3.4 ps at TT on 2 endpoints, shift met (missed) | S8; T17 |
-| Slew, capacitance, fanout | lu_part pass; taupe_lu 85 slew misses at SS against 320 ps (missed), clock slew met | S8; T17 |
-| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed) | S8; T17 |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -33.0 ps in func and capture, shift met (missed); flat the same | S8 2e4bdda; T19r 0fa793d, sign-off run and scripts/flat_timing.sh |
+| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu -18.6 ps at SS, -10.4 ps at FF, shift -1.7 ps at FF (missed); flat -23.2 ps and -20.3 ps | S8; T19r |
+| Slew, capacitance, fanout | lu_part pass; taupe_lu 111 slew misses at SS against 320 ps, and against the partition inputs' 200 ps (missed), clock slew met | S8; T19r |
+| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed); T19r's 0.98% left the partitions' current out | S8; T17 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu 3 LVS shorts (missed), routing check met, DRC pass on T17r | S8; T17, T17r |
-| Skew at most 100 ps in func and each shift phase | flat: clk 184.7 ps in func, clk_shift0 323.0 ps in shift, at SS (missed); clk_shift1 to 3 met | scripts/clock_skew.sh on the final netlists of S8 and T17r |
+| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu 1 short on M7 in routing and LVS (missed; T17: 3 LVS shorts), DRC see runs/signoff.rst, section 6.3 | S8; T19r |
+| Skew at most 100 ps in func and each shift phase | flat: clk 204.9 ps at SS and 149.4 ps at FF, clk_shift0 298.8 ps, clk_shift1 113.8 ps (missed); tree stage of c1b8719: 87.7, 103.4 and 160.9 ps | scripts/clock_skew.sh on T19r; runs/clock_trees.rst, section 5 |
 | Update rate at least 3.2 on the workload | 1.126 (missed); model of the planned lane 1.600 | bench run test=workload; runs/model-rate.rst |
 | Banded matrix rate (reported) | 0.842 | bench run test=banded |
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
 | Top cells, planned 13,000 | 35,653 synthesized | T17 |
-| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T17 |
+| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T19r |
 | Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 26 and 18 (met) | S7 sign-off run; mutants runs mut9/2 and mut9/3, 0fa793d; runs/mutants.rst |
 | Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | runs/coverage.rst, 012b727 |
-| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass, 161,618 bits with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T17r |
-| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T17r |
+| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T19r |
+| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T19r |
 
 ## Outlines and freeze
 
@@ -128,27 +130,31 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
 The design is not signed off. Every open check has a row in
 `signoff/pending`, and the main ones are these:
 
-* The top's latest build (T17, runs/routing.rst, section 9) is the make
-  flow's through its ECO stage, whose full route after the repair ended
-  with no violation (the incremental route of T16's ECO had stalled at
-  1,521). Its full sign-off run (runs/signoff.rst, section 5) leaves func
-  setup at -17.6 ps (12 endpoints), hold at -3.4 ps at TT (2 endpoints), 85
-  slew misses that the full route after the repair brought back (the ECO
-  repair keeps no slew margin), three LVS shorts where the partition's M6
-  pin wires reach past their LEF pins into the bands that the abstract
-  leaves open (obstruction strips there stopped the top's detailed route),
-  the rtl check's s_axi_bresp[1] (merged with rresp[1] in synthesis) and
-  u_part0's scan inputs, and the ir check at the partitions' supply pins.
-* The ir check reads 4.2% against the top's 1.8% at the partitions'
-  supply pins, where it feeds each partition at its centre. A study of
-  grid variants found one at 1.767% and 1.682% that is not applied
-  (runs/signoff.rst, section 3.4). The project's IR script fails only the
-  partition's VSS, 0.77% against its 0.75% share (S8 and T17).
-* The partition's abstract is optimistic on its input checks: built at
-  0 ps input slew and without the 5% derate, it times the top-to-partition
-  paths 53 to 90 ps better than the flat view, so the flat timing script
-  reads -90.3 ps on T17r where the sign-off run reads -47.2 ps
-  (runs/signoff.rst, section 3.3). Its writer follows set_input_transition.
+* The top's latest routed build is T19 (runs/routing.rst, section 10).
+  Its ECO stage repaired every setup, hold and slew miss on the routed
+  parasitics, but its full route stopped at 38 violations (30 M6 shorts)
+  and was stopped; the sign-off run on T19's route without it (T19r,
+  runs/signoff.rst, section 6.3) leaves setup at -33.0 ps (46 endpoints),
+  hold at -18.6 ps at SS and -19.8 ps at TT, 111 slew misses at SS, and
+  one M7 short between VDD and fo_data[47], where the route reached a pin
+  widened by its own M6 wire from M7 beside a VDD strap.
+* The ir check read 4.2% against the top's 1.8% at the partitions' supply
+  pins on T17, where it feeds each partition at its centre (a grid study
+  in runs/signoff.rst, section 3.4). T19r's 0.98% is no result, since the
+  partitions drew no current there: their own run S8 was made on a GDS
+  that the partition's rebuild has written again, so the partition needs
+  a new run first. The project's IR script fails only the partition's VSS,
+  0.77% against its 0.75% share (S8 and T17).
+* The partition's views build their input setup checks at a 200 ps
+  transition and give each input that limit, so the flat timing script and
+  the sign-off run now agree on T19r's setup (-33.0 ps). Their hold checks
+  are built at 0 ps, and flat hold still reads 5 to 10 ps worse than
+  through the views. The derate of the partition's paths is not in the
+  views.
+* The clock skew script reads 204.9 ps in func and 298.8 ps on clk_shift0
+  at SS on T19r. The tree change of c1b8719 (runs/clock_trees.rst, section
+  5) reads 87.7 ps, 103.4 ps at FF and 160.9 ps at the tree stage and has
+  not been routed.
 * The update rate is 1.126 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
@@ -165,10 +171,6 @@ The design is not signed off. Every open check has a row in
 * s_axi_aclk must be low when the clock select switches, or the clk_axi
   mux adds an edge (integration notes, Section 3.2). The RTL
   relies on the tester for this.
-* The clock skew script reads 184.7 ps in func and 323.0 ps on clk_shift0
-  in shift at SS on T17r, against 100 ps (581.8 ps on T16r before the
-  shift-phase balance); in shift the top's lockup latches behind u_part0's
-  original mux sit early (runs/signoff.rst, section 5.2).
 * The first two shift edges after scan_en rises come from clk and
   s_axi_aclk before the clock select switches, so the tester must pulse
   s_axi_aclk with clk during the switch; the scan shift bench fails the top
