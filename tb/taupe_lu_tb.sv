@@ -2327,24 +2327,12 @@ module taupe_lu_tb;
       while (!(core_clocked && !functional_edge(edge_count)));
   endtask
 
-  // Free-running reads of ID and writes of GROWTH_SHIFT, answered or not
-  task automatic shift_traffic();
-    s_axi_araddr  = ID;
-    s_axi_awaddr  = GROWTH_SHIFT;
-    s_axi_wdata   = 32'h15;
-    s_axi_wstrb   = 4'hF;
-    s_axi_arvalid = 1;
-    s_axi_awvalid = 1;
-    s_axi_wvalid  = 1;
-    s_axi_rready  = 1;
-    s_axi_bready  = 1;
-  endtask
-
-  // START written again and again, and STATUS read, both answered or not
-  task automatic shift_program_traffic();
-    s_axi_araddr  = STATUS;
-    s_axi_awaddr  = CTRL;
-    s_axi_wdata   = START;
+  // Free-running reads and writes, answered or not
+  task automatic shift_traffic(input logic [15:0] read_address, input logic [15:0] write_address,
+                               input logic [31:0] write_data);
+    s_axi_araddr  = read_address;
+    s_axi_awaddr  = write_address;
+    s_axi_wdata   = write_data;
     s_axi_wstrb   = 4'hF;
     s_axi_arvalid = 1;
     s_axi_awvalid = 1;
@@ -2396,7 +2384,7 @@ module taupe_lu_tb;
     shift_edges(1);
 
     step = "shift mode, traffic and resets on the phases";
-    shift_traffic();
+    shift_traffic(ID, GROWTH_SHIFT, 32'h15);
     shift_edges(TRAFFIC_SHIFTS);
     rst_n = 0;
     shift_edges(RESET_SHIFTS);
@@ -2407,12 +2395,12 @@ module taupe_lu_tb;
     shift_edges(RESET_SHIFTS);
     s_axi_aresetn = 1;
     shift_edges(1);
-    shift_traffic();
+    shift_traffic(ID, GROWTH_SHIFT, 32'h15);
     shift_edges(SETTLE_SHIFTS);
 
     // The stored end program passes every lane on its own phase
     step = "shift mode, end program started on the phases";
-    shift_program_traffic();
+    shift_traffic(STATUS, CTRL, START);
     shift_edges(PROGRAM_SHIFTS);
     axi_idle();
     if (chains_seen)
