@@ -729,6 +729,10 @@ scan_shift.sh          pass through every chain of the top
 taupe_lu
 check_floorplan.tcl    pass
 slvt_share.py          pass, 0% (--stage final)
+ir_both_loads.sh       fail at 1.25 times each load on one figure, as on T17:
+                       partition VSS 0.77% against its 0.75% share (u_part1);
+                       top VDD 1.35% and VSS 1.15% (share 2.25%), 2.13% in all
+                       against 3%, shift 0.43% (55 min at four threads)
 =====================  ==========================================================
 
 Flat timing and the sign-off run now agree on setup: the partition views'
