@@ -56,6 +56,7 @@ T17r  taupe_lu  sign    6daf150     -47.2   n/a       -16.3    514       0     3
 T18   taupe_lu  groute  034b154     -181.4  n/a       +5.1     465       n/a   35,653
 T19a  taupe_lu  groute  95a2c7b-    -26.2   n/a       +13.4    721       n/a   35,653
 T19   taupe_lu  route   95a2c7b     -33.0   -656.4    -25.0    721       1     35,653
+S9    lu_part   sign    95a2c7b     +17.8   0         +7.4     0         0     46,071
 T19r  taupe_lu  sign    95a2c7b     -33.0   n/a       -19.8    721       1     35,653
 ====  ========  ======  ==========  ======  ========  =======  ========  ====  ======
 
@@ -100,7 +101,8 @@ buffers locked in the channels, on a scratch build, and T19 the make build
 of 95a2c7b, whose slack is the flow's extraction at the start of its ECO
 stage at SS, TT and FF; its detailed route ended with one short. T19r is
 T19's routed database finished without the ECO stage in a scratch
-worktree of 0fa793d and run in full (signoff.rst, section 6.3).
+worktree of 0fa793d and run in full (signoff.rst, section 6.3). S9 is the
+partition's full run on the GDS that its rebuild of this session wrote.
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led

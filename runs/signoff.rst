@@ -706,9 +706,15 @@ ir             passes at VDD 0.98% and VSS 0.68%, but the four partitions drew
                power as 0 (the check's note says so)
 =============  ====================================================================
 
-equiv and rtl pass (6 of 6 items each), as do bench, gatesim, coverage,
-clocks, constrained, exceptions, sdc, corners (the views), parasitics,
-power, macros, grid, placement, crossings, structure, size and design.
+equiv and rtl pass (6 of 6 items each), as do drc (on T19r's GDS, 4,022 s),
+mutants, bench, gatesim, coverage, clocks, constrained, exceptions, sdc,
+corners (the views), parasitics, power, macros, grid, placement,
+crossings, structure, size and design. The run ended in SIGNOFF FAIL with
+21 checks passed: routing failed on the new short, ir on its stale pending
+row, and levels with "lu_part: no run of its own has judged this GDS",
+since S8 judged the partition's earlier GDS. The partition's full run on
+its present GDS (S9, ``signoff run signoff/lu_part.toml -j 5``) then
+ended in SIGNOFF PASS with 28 checks.
 
 6.4 Project scripts on T19r
 ---------------------------
