@@ -12,16 +12,16 @@ test control, 4 operation SRAMs).
 
 The design is **not signed off**. The partition is routed, has a GDS and
 its hand-off views, and its full sign-off run ends in SIGNOFF PASS (runs S6
-to S8, 28 checks). The top's latest full sign-off run is T19r's
-(runs/signoff.rst, section 6.3): T19's routed database without its ECO
-stage, whose detailed route stopped at 38 violations. The partition's views
-now give every data input a 200 ps transition limit with setup checks built
-at that transition, and the top's row-bus split buffers are locked in their
-partitions' channels, so flat timing and the sign-off run agree on setup
-(-33.0 ps) where T17 read -141.2 ps flat. equiv, rtl, bench, gatesim and
-coverage pass, and the top's bench catches 26 of 30 mutants. Setup, hold,
-slew, one M7 short at u_part0's pin wires, the clock skew and the top's IR
-remain.
+to S9, 28 checks; S9 on the GDS of this build). The top's latest full
+sign-off run is T19r's (runs/signoff.rst, section 6.3): T19's routed
+database without its ECO stage, whose detailed route stopped at 38
+violations. The partition's views now give every data input a 200 ps
+transition limit with setup checks built at that transition, and the top's
+row-bus split buffers are locked in their partitions' channels, so flat
+timing and the sign-off run agree on setup (-33.0 ps) where T17 read
+-141.2 ps flat. equiv, rtl, drc, bench, gatesim, coverage and mutants
+(26 of 30) pass. Setup, hold, slew, one M7 short at u_part0's pin wires,
+the clock skew and the top's IR remain.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -40,7 +40,7 @@ the ECO stage, in a scratch worktree.
 | Slew, capacitance, fanout | lu_part pass; taupe_lu 111 slew misses at SS against 320 ps, and against the partition inputs' 200 ps (missed), clock slew met | S8; T19r |
 | Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed); T19r's 0.98% left the partitions' current out | S8; T17 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu 1 short on M7 in routing and LVS (missed; T17: 3 LVS shorts), DRC see runs/signoff.rst, section 6.3 | S8; T19r |
+| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu DRC pass, 1 short on M7 in routing and LVS (missed; T17: 3 LVS shorts) | S9; T19r |
 | Skew at most 100 ps in func and each shift phase | flat: clk 204.9 ps at SS and 149.4 ps at FF, clk_shift0 298.8 ps, clk_shift1 113.8 ps (missed); tree stage of c1b8719: 87.7, 103.4 and 160.9 ps | scripts/clock_skew.sh on T19r; runs/clock_trees.rst, section 5 |
 | Update rate at least 3.2 on the workload | 1.126 (missed); model of the planned lane 1.600 | bench run test=workload; runs/model-rate.rst |
 | Banded matrix rate (reported) | 0.842 | bench run test=banded |
