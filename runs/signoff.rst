@@ -699,11 +699,12 @@ routing        1 short on M7, VDD and fo_data[47] at (166.928, 224.656) um, at
                u_part0's east edge, where the route reached the widened pin
                from M7 beside a VDD strap
 lvs            the same short; T17's three shorts at the pin wires are gone
-ir             passes at VDD 0.98% and VSS 0.68%, but the four partitions drew
-               no current: the partition's run S8 had been made on a GDS that
-               the partition's rebuild in this session wrote again (its hash
-               differs, the database's does not), so the run took lu_part's
-               power as 0 (the check's note says so)
+ir             passed at VDD 0.98% and VSS 0.68% in the full run, but the
+               four partitions drew no current there: the partition's run S8
+               had been made on a GDS that the partition's rebuild in this
+               session wrote again (its hash differs, the database's does
+               not), so the run took lu_part's power as 0; with S9, 4.199%
+               and 3.917%
 =============  ====================================================================
 
 equiv and rtl pass (6 of 6 items each), as do drc (on T19r's GDS, 4,022 s),
@@ -714,7 +715,20 @@ crossings, structure, size and design. The run ended in SIGNOFF FAIL with
 row, and levels with "lu_part: no run of its own has judged this GDS",
 since S8 judged the partition's earlier GDS. The partition's full run on
 its present GDS (S9, ``signoff run signoff/lu_part.toml -j 5``) then
-ended in SIGNOFF PASS with 28 checks.
+ended in SIGNOFF PASS with 28 checks. With it, the run ``signoff run
+signoff/taupe_lu.toml -j 4 --only power,ir,levels`` on T19r (t19r_ir)
+gave these lines.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 243 s
+           note: each lu_part counts with the 68.74 mW of its own run
+   OPEN  ir           0 of 2 items passed, 660 s
+           fail drop/VDD: 4.1994 % (at most 1.8), 29.4 mV at u_part3 (580.257, 192.984)
+           fail drop/VSS: 3.9169 % (at most 1.8), 27.4 mV at u_part0 (91.617, 191.419)
+   PASS  levels       1 of 1 items passed, 0 s
+
+So levels passes on T19r, and ir reads T17's figures again.
 
 6.4 Project scripts on T19r
 ---------------------------

@@ -38,7 +38,7 @@ the ECO stage, in a scratch worktree.
 | Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -33.0 ps in func and capture, shift met (missed); flat the same | S8 2e4bdda; T19r 0fa793d, sign-off run and scripts/flat_timing.sh |
 | Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu -18.6 ps at SS, -10.4 ps at FF, shift -1.7 ps at FF (missed); flat -23.2 ps and -20.3 ps | S8; T19r |
 | Slew, capacitance, fanout | lu_part pass; taupe_lu 111 slew misses at SS against 320 ps, and against the partition inputs' 200 ps (missed), clock slew met | S8; T19r |
-| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed); T19r's 0.98% left the partitions' current out | S8; T17 |
+| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed) | S8; T19r with S9 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
 | DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu DRC pass, 1 short on M7 in routing and LVS (missed; T17: 3 LVS shorts) | S9; T19r |
 | Skew at most 100 ps in func and each shift phase | flat: clk 204.9 ps at SS and 149.4 ps at FF, clk_shift0 298.8 ps, clk_shift1 113.8 ps (missed); tree stage of c1b8719: 87.7, 103.4 and 160.9 ps | scripts/clock_skew.sh on T19r; runs/clock_trees.rst, section 5 |
@@ -138,13 +138,10 @@ The design is not signed off. Every open check has a row in
   hold at -18.6 ps at SS and -19.8 ps at TT, 111 slew misses at SS, and
   one M7 short between VDD and fo_data[47], where the route reached a pin
   widened by its own M6 wire from M7 beside a VDD strap.
-* The ir check read 4.2% against the top's 1.8% at the partitions' supply
-  pins on T17, where it feeds each partition at its centre (a grid study
-  in runs/signoff.rst, section 3.4). T19r's 0.98% is no result, since the
-  partitions drew no current there: their own run S8 was made on a GDS
-  that the partition's rebuild has written again, so the partition needs
-  a new run first. The project's IR script fails only the partition's VSS,
-  0.77% against its 0.75% share (S8 and T17).
+* The ir check reads 4.2% against the top's 1.8% at the partitions' supply
+  pins on T19r as on T17, where it feeds each partition at its centre (a
+  grid study in runs/signoff.rst, section 3.4). The project's IR script
+  fails only the partition's VSS, 0.77% against its 0.75% share (S8, T19r).
 * The partition's views build their input setup checks at a 200 ps
   transition and give each input that limit, so the flat timing script and
   the sign-off run now agree on T19r's setup (-33.0 ps). Their hold checks
