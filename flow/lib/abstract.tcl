@@ -151,30 +151,6 @@ proc band_m6_shapes {wire bands dbu} {
     return $rects
 }
 
-# Extra M6 rectangles on pins of LEF text
-proc extend_lef_pins {text extra} {
-    set result {}
-    set pin {}
-    set layer {}
-    foreach line [split $text \n] {
-        lappend result $line
-        if {[regexp {^  PIN (\S+)} $line -> name]} {
-            set pin $name
-        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> name]} {
-            set layer $name
-        } elseif {$layer eq "M6" && [regexp {^(\s+)RECT } $line -> indent] && [dict exists $extra $pin]} {
-            foreach rect [dict get $extra $pin] {
-                lappend result [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$rect]
-            }
-            dict unset extra $pin
-        }
-    }
-    if {[dict size $extra] > 0} {
-        error "abstract: no M6 port for the pin wires of [dict keys $extra]"
-    }
-    return [join $result \n]
-}
-
 # The LEF is written once. The partition's keeps the bands open on M6 for
 # the top's buses.
 if {$corner eq "ss" && $level ne "lu_part"} {
@@ -213,30 +189,23 @@ if {$corner eq "ss" && $level ne "lu_part"} {
 
     # The edge pins' own wires reach up to 0.49 um into the bands, past the
     # 0.2 um pins, and the top shorted to them (runs/routing.rst, section 9).
-    # They join their pins' ports. Any other net's M6 there is obstruction.
-    set extra [dict create]
-    set foreign {}
+    # They are obstruction, as is any other net's M6 there. Taken into their
+    # pins' ports (T19), they let the top reach a pin from M7 inside the
+    # partition, beside a supply strap, and T19's route ended on that short.
+    set shapes 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set pins [$net getBTerms]
         foreach rect [band_m6_shapes $wire $bands $dbu] {
-            if {[llength $pins] == 1} {
-                dict lappend extra [[lindex $pins 0] getName] $rect
-            } else {
-                lappend foreign $rect
-            }
+            set lines [linsert $lines end-1 [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect]]
+            incr shapes
         }
     }
     set file [open $out/abstract/$design.raw.lef]
     set text [read $file]
     close $file
-    set text [extend_lef_pins $text $extra]
-    foreach rect $foreign {
-        set lines [linsert $lines end-1 [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect]]
-    }
-    puts "ABSTRACT pin wires: [dict size $extra] pins extended, [llength $foreign] other M6 shapes in the bands"
+    puts "ABSTRACT pin wires: $shapes M6 shapes in the bands as obstruction"
     regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $lines \n]\n" text
     set file [open $out/abstract/$design.lef w]
     puts -nonewline $file $text

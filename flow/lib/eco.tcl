@@ -125,8 +125,15 @@ global_route -congestion_iterations $iterations -allow_congestion \
 stage_time $level/eco_global_route $start
 
 # Detailed routing
+# T19's full route of this stage stalled at 38 violations (30 M6 shorts)
+# from its 8th round to its 21st, while the route stage's reached its last
+# count by round 27, so the rounds stop at 30. Routing the nets left in
+# violations again over the kept wires is no cheaper: on T19's routed
+# database, with one net's wires destroyed, the router's first round took
+# 19 minutes for half the design at 4 threads and left 159 violations
+# there (trial of this session, stopped).
 set_thread_count $threads
-detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
 stage_time $level/eco_detailed_route $start
 
 save_stage eco
