@@ -151,6 +151,67 @@ proc band_m6_shapes {wire bands dbu} {
     return $rects
 }
 
+# M6 rectangles of a block pin, in um
+proc pin_m6_rects {pin dbu} {
+    set rects {}
+    foreach bpin [$pin getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M6"} continue
+            lappend rects [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    return $rects
+}
+
+# Rectangles of a list that touch the seeds, directly or through each other
+proc touching_shapes {seeds rects} {
+    set joined {}
+    set reached $seeds
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach rect $rects {
+            if {$rect in $joined} continue
+            lassign $rect x0 y0 x1 y1
+            foreach other $reached {
+                lassign $other u0 v0 u1 v1
+                if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+                    lappend joined $rect
+                    lappend reached $rect
+                    set changed 1
+                    break
+                }
+            }
+        }
+    }
+    return $joined
+}
+
+# Extra M6 rectangles on pins of LEF text
+proc extend_lef_pins {text extra} {
+    set result {}
+    set pin {}
+    set layer {}
+    foreach line [split $text \n] {
+        lappend result $line
+        if {[regexp {^  PIN (\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> name]} {
+            set layer $name
+        } elseif {$layer eq "M6" && [regexp {^(\s+)RECT } $line -> indent] && [dict exists $extra $pin]} {
+            foreach rect [dict get $extra $pin] {
+                lappend result [format "%sRECT %.3f %.3f %.3f %.3f ;" $indent {*}$rect]
+            }
+            dict unset extra $pin
+        }
+    }
+    if {[dict size $extra] > 0} {
+        error "abstract: no M6 port for the pin wires of [dict keys $extra]"
+    }
+    return [join $result \n]
+}
+
 # The LEF is written once. The partition's keeps the bands open on M6 for
 # the top's buses.
 if {$corner eq "ss" && $level ne "lu_part"} {
@@ -189,15 +250,31 @@ if {$corner eq "ss" && $level ne "lu_part"} {
 
     # The edge pins' own wires reach up to 0.49 um into the bands, past the
     # 0.2 um pins, and the top shorted to them (runs/routing.rst, section 9).
-    # They are obstruction, as is any other net's M6 there. Taken into their
-    # pins' ports (T19), they let the top reach a pin from M7 inside the
-    # partition, beside a supply strap, and T19's route ended on that short.
+    # The shapes that touch a pin, directly or through each other, join its
+    # port; any other M6 there is obstruction. T19 took every shape of a
+    # pin's net into its port, and its route reached fo_data[47] from M7 at
+    # a via pad on another track, beside a supply strap, and ended on that
+    # short. T20 made every shape obstruction: the top's wires then ended
+    # against them at the pins, and its route stood at 581 violations
+    # (408 M6 end-of-line keep-outs in the third round) after 7 rounds.
+    set extra [dict create]
     set shapes 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach rect [band_m6_shapes $wire $bands $dbu] {
+        set rects [band_m6_shapes $wire $bands $dbu]
+        set pins [$net getBTerms]
+        set joined {}
+        if {[llength $pins] == 1} {
+            set pin [lindex $pins 0]
+            set joined [touching_shapes [pin_m6_rects $pin $dbu] $rects]
+            if {[llength $joined] > 0} {
+                dict set extra [$pin getName] $joined
+            }
+        }
+        foreach rect $rects {
+            if {$rect in $joined} continue
             set lines [linsert $lines end-1 [format "      RECT %.3f %.3f %.3f %.3f ;" {*}$rect]]
             incr shapes
         }
@@ -205,7 +282,8 @@ if {$corner eq "ss" && $level ne "lu_part"} {
     set file [open $out/abstract/$design.raw.lef]
     set text [read $file]
     close $file
-    puts "ABSTRACT pin wires: $shapes M6 shapes in the bands as obstruction"
+    set text [extend_lef_pins $text $extra]
+    puts "ABSTRACT pin wires: [dict size $extra] pins extended, $shapes other M6 shapes in the bands as obstruction"
     regsub {\n  OBS\n.*?\n  END\n} $text "\n[join $lines \n]\n" text
     set file [open $out/abstract/$design.lef w]
     puts -nonewline $file $text
