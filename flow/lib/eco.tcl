@@ -131,9 +131,13 @@ stage_time $level/eco_global_route $start
 # violations again over the kept wires is no cheaper: on T19's routed
 # database, with one net's wires destroyed, the router's first round took
 # 19 minutes for half the design at 4 threads and left 159 violations
-# there (trial of this session, stopped).
+# there (trial on T19, stopped). T21's full route stood at 15 violations
+# (shorts on M2 to M6) from its 4th round, and grew from 21 GB to 40 GB in
+# its 7th, where it was stopped with no report, so a report is now written
+# after every round.
 set_thread_count $threads
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 30 -verbose 1
 stage_time $level/eco_detailed_route $start
 
 save_stage eco
