@@ -213,3 +213,27 @@ other pin, since no tap on its chain suits both corners. clk_shift0 at SS
 is still 160.9 ps on T19's floorplan, against 81.9 ps on T18a's. The
 change has not been routed, and no flat figure exists for it. The tree
 measure is a scratch script, not part of the flow.
+
+6. The change in the make builds (T20, T21)
+===========================================
+
+T20 (03ff9aa) and T21 (bf78f89) are the first make builds with the change
+of section 5. The same scratch measure on their tree-stage databases
+(late spread, ps) gave:
+
+===========  ======  =====  =====
+Clock        Corner  T20    T21
+===========  ======  =====  =====
+clk          SS      77.7   89.1
+clk          FF      95.0   108.4
+clk_shift0   SS      97.8   112.4
+clk_shift0   FF      69.6   80.4
+clk_shift1   SS      5.2    19.7
+clk_shift2   SS      3.6    22.6
+===========  ======  =====  =====
+
+The two builds differ only in the partition's LEF (runs/routing.rst,
+section 11), which moves the placement a little, and the spread moves by
+11 to 15 ps with it. T21 misses 100 ps at the tree stage at FF in func and
+at SS in clk_shift0. The flat figures of T21's routed netlists are in
+runs/signoff.rst, section 6.6.

@@ -595,3 +595,68 @@ from the 8th to the 21st round, at about a minute a round. It was stopped
 there, and T19's routed database was finished without it in a scratch
 worktree (T19r, runs/signoff.rst, section 6.3). runs/taupe_lu_routed.png
 now shows T19r's final database.
+
+11. Pin wires and the ECO route (T20, T21)
+==========================================
+
+T19's one short lies on a pin wire. In T19's partition LEF the port of
+fo_data[47] held six M6 rectangles: the 0.2 um pin at the east edge on
+the track at y 114.240 um, its wire and via pad on that track, and a wire
+and two via pads on the track at y 118.528 um, which the partition reaches
+through M5 and which touch nothing else of the port. The top's router
+reached the pin at one of those pads from M7 (x 166.928 um in the top, the
+partition's east edge at 167.298 um), and its M7 landing overlapped the VDD
+strap beside it. Sixty-four rounds did not move it.
+
+T20 (03ff9aa) made every pin wire in the bands an obstruction, as other
+nets' wires there already were. Its tree stage read -35.9 ps setup and
++5.8 ps hold (3,699 hold buffers), and its global route overflowed 2,020
+times (T19: 721), 591 on M2 and 522 on M4 where T19 had almost none, and
+read -59.6 ps and +11.5 ps after repair. Its detailed route then went
+18,002, 3,617 and 2,524 violations in its first three rounds (T19: 15,495,
+1,925 and 1,347), 783 in the third (T19: 78) and 581 after the seventh.
+In the second round 449 of them were V6 cut spacings and 1,078 lay on M7
+and V6, where T19 had few: with the wire beside each pin now an
+obstruction that the pin's own route could not touch, the router reached
+pins from M7. T20 was stopped.
+
+Since bf78f89 the shapes that touch their pin, directly or through each
+other, stay in its port, and only the rest become obstruction: 526 pins
+keep their wires and 15 shapes of four nets (fo_data[47]'s pads at
+118.528 um among them) join the 7 other nets' shapes as obstruction.
+
+The ECO stage's full route stalled in T19 at 38 violations from its 8th
+round. Since 03ff9aa it stops at 30 rounds. A trial on T19's routed
+database (scratch script, 4 threads) destroyed the wires of fo_data[47]
+alone and routed again over the kept wires of every other net: the
+router's first round still worked through the whole design, and stood at
+159 violations halfway after 19 minutes (16.6 GB), so it was stopped and
+no such pass went into the flow.
+
+T21, the make build of bf78f89, repeats T20 to the tree stage with the
+pins as T19 had them. Its tree stage read -48.3 ps setup and +7.7 ps hold
+(3,452 hold buffers). Its global route overflowed 767 times and read
+-116.2 ps and -34.8 ps, and -46.0 ps and +13.6 ps after repair (482 hold
+buffers). Its detailed route went 15,396, 2,030, 1,231, 58, 5, 4, 4 and 0
+violations in 8 rounds (56.5 min, 1,202,336 um, 21.6 GB at most), against
+T19's 64 rounds that ended on the short.
+
+The ECO stage's extraction read -99.3 ps setup and -33.5 ps hold over SS,
+TT and FF (TNS -256.7 ps; T19: -33.0 ps, -25.0 ps, -656.4 ps), with the
+worst setup endpoint at u_part0/xb_rx_data[205]. Its repair fixed 251
+slew violations (296 buffers, 18 resized), 66 setup endpoints to
++15.3 ps on its estimates and 509 hold endpoints to +15.0 ps (497 hold
+buffers), and changed 1,555 nets.
+Its full route then went 15,320, 1,940, 1,165, 36 and 15 violations,
+and stood at 15 (3 shorts on M2, 2 on each of M3 to M6, 2 M3 spacings, 2
+M6 end-of-line keep-outs) in its 5th to 7th rounds, where its memory rose
+from 21.5 GB to 40.2 GB within the 7th round. With 2 GB left on the
+machine it was stopped before a report was written. Both ECO routes,
+T19's and T21's, stalled on two shorts on each of M2 to M5 and the main
+routes of the same databases did not, which points at a stack of vias
+that the repair's new or moved cells make; the report that names them is
+still to be read. Since 252fefa the stage writes its violation report
+after every round, so that a stopped route still leaves one.
+
+T21's routed database was finished without the ECO stage in a scratch
+worktree of bf78f89 (T21r, runs/signoff.rst, section 6.5).

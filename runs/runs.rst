@@ -58,6 +58,9 @@ T19a  taupe_lu  groute  95a2c7b-    -26.2   n/a       +13.4    721       n/a   3
 T19   taupe_lu  route   95a2c7b     -33.0   -656.4    -25.0    721       1     35,653
 S9    lu_part   sign    95a2c7b     +17.8   0         +7.4     0         0     46,071
 T19r  taupe_lu  sign    95a2c7b     -33.0   n/a       -19.8    721       1     35,653
+T20   taupe_lu  groute  03ff9aa     -59.6   -77.0     +11.5    2,020     stop  35,653
+T21   taupe_lu  route   bf78f89     -99.3   -256.7    -33.5    767       0     35,653
+T21r  taupe_lu  sign    bf78f89     -99.2   n/a       -33.5    767       0     35,653
 ====  ========  ======  ==========  ======  ========  =======  ========  ====  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
@@ -102,7 +105,16 @@ of 95a2c7b, whose slack is the flow's extraction at the start of its ECO
 stage at SS, TT and FF; its detailed route ended with one short. T19r is
 T19's routed database finished without the ECO stage in a scratch
 worktree of 0fa793d and run in full (signoff.rst, section 6.3). S9 is the
-partition's full run on the GDS that its rebuild of this session wrote.
+partition's full run on the GDS that its rebuild of 2026-12-26 wrote.
+T20 is the make build of 03ff9aa (every pin wire in the bands an
+obstruction) to global route, whose repaired slack it gives; its detailed
+route was stopped at 581 violations after 7 rounds. T21 is the make build
+of bf78f89 (pin wires that touch their pin in its port), whose slack is
+the flow's extraction at the start of its ECO stage at SS, TT and FF; its
+detailed route ended with no violation, and its ECO stage was stopped in
+its full route (routing.rst, section 11). T21r is T21's routed database
+finished without the ECO stage in a scratch worktree of bf78f89 and run in
+full (signoff.rst, section 6.5).
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led

@@ -759,3 +759,67 @@ Flat timing and the sign-off run now agree on setup: the partition views'
 input checks no longer hide the top-to-partition paths, which the split
 buffers in the channels brought within the limit. Hold reads 5 to 10 ps
 worse flat than through the views.
+
+6.5 T21r full run
+-----------------
+
+T21's ECO stage was stopped in its full route (runs/routing.rst, section
+11). T21r is T21's routed database finished without the ECO stage in a
+scratch worktree of bf78f89, T21's flow. The run ``signoff run
+signoff/taupe_lu.toml -j 4 --record`` on it gave these checks that did
+not pass.
+
+=============  ====================================================================
+Check          T21r
+=============  ====================================================================
+slack          func and capture setup -99.2 ps at SS (15 endpoints, 262 ps in all,
+               u_crossbar.pending[13] to u_crossbar.tx_credit[3], through four
+               long-wire buffers of 33 to 43 fF); hold -33.5 ps at SS, -23.7 ps
+               at TT and -8.7 ps at FF (u_crossbar.broadcast_value[183] to the
+               scan input of u_axi.rdata[20]); shift hold -0.3 ps at FF on 1
+               endpoint
+electrical     94 slew misses at SS in each mode (58 at TT, 48 at FF), worst
+               507.0 ps at place23757/A; u_part3/scan_in[6] reads 351.6 ps at SS
+               against its 200 ps
+ir             VDD 4.1999% (29.4 mV at u_part3) and VSS 3.9169% (27.4 mV at
+               u_part0), T17's and T19r's figures
+=============  ====================================================================
+
+routing and lvs pass: the checks failed only on their pending rows, with
+"nothing fails under the pending row taupe_lu:routing: remove the row" and
+the same for lvs, and both rows are gone. equiv and rtl pass (6 of 6 items
+each), as do mutants (26 of 30, 18 of 20 in control logic, the survivors
+of runs/mutants.rst, section 7), bench (16 of 16), gatesim (24 of 24),
+coverage, power, clocks, constrained, exceptions, sdc, corners, parasitics,
+macros, grid, placement, crossings, structure, size and design. drc on
+T21r's GDS had not ended when these records were written, 70 minutes into
+the run (T19r's took 4,022 s and passed), and levels and goals come after
+it, so this record holds no verdict for T21r.
+
+6.6 Project scripts on T21r
+---------------------------
+
+=====================  ==========================================================
+Script                 Result
+=====================  ==========================================================
+flat_timing.sh         fail: func and capture SS setup -99.3 ps (7 endpoints,
+                       TNS -182.3 ps), the sign-off run's worst path; hold
+                       -33.5 ps at SS and -17.6 ps at FF; shift hold -0.3 ps at
+                       FF
+clock_skew.sh          fail: clk 141.6 ps at SS and 135.7 ps at FF in func,
+                       clk_shift0 140.3 ps at SS and 105.9 ps at FF;
+                       clk_shift1 to clk_shift3 meet 100 ps (40.5 ps at SS)
+reset_x.sh taupe_lu    pass
+scan_shift.sh          pass through every chain of the top
+taupe_lu
+check_floorplan.tcl    pass
+slvt_share.py          pass, 0% (--stage final)
+ir_both_loads.sh       had not ended when these records were
+                       written (it had judged the partition at both loads);
+                       T19r's figures stand
+=====================  ==========================================================
+
+The tree change of c1b8719 takes the flat skew of func from 204.9 ps to
+141.6 ps at SS and clk_shift0 from 298.8 ps to 140.3 ps (T19r to T21r),
+against 89.1 ps and 112.4 ps at T21's tree stage: routing and the
+repairs after the tree add about 30 to 50 ps to the spread.

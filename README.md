@@ -13,15 +13,15 @@ test control, 4 operation SRAMs).
 The design is **not signed off**. The partition is routed, has a GDS and
 its hand-off views, and its full sign-off run ends in SIGNOFF PASS (runs S6
 to S9, 28 checks; S9 on the GDS of this build). The top's latest full
-sign-off run is T19r's (runs/signoff.rst, section 6.3): T19's routed
-database without its ECO stage, whose detailed route stopped at 38
-violations. The partition's views now give every data input a 200 ps
-transition limit with setup checks built at that transition, and the top's
-row-bus split buffers are locked in their partitions' channels, so flat
-timing and the sign-off run agree on setup (-33.0 ps) where T17 read
--141.2 ps flat. equiv, rtl, drc, bench, gatesim, coverage and mutants
-(26 of 30) pass. Setup, hold, slew, one M7 short at u_part0's pin wires,
-the clock skew and the top's IR remain.
+sign-off run is T21r's (runs/signoff.rst, section 6.5): T21's routed
+database without its ECO stage, whose full route was stopped at 15
+violations. T21's own route ends with no violation, and routing and LVS
+pass on the top, since the partition's LEF keeps in each pin's port only
+the pin wires that touch the pin. equiv, rtl, bench, gatesim, coverage
+and mutants (26 of 30) pass on T21r; its drc had not ended when this was
+written (T19r's passed). Setup (-99.2 ps), hold
+(-33.5 ps), slew, the clock skew (141.6 ps), the top's IR and the update
+rate remain.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -29,28 +29,28 @@ the clock skew and the top's IR remain.
 
 Each figure below names the run that made it (runs/runs.rst and the
 records beside it) and its commit. S runs are `signoff run` on lu_part.
-S5 was run on the partition as rebuilt for T14. T17 is the top's make
-build with its ECO stage; T17r is T17's routed database finished without
-the ECO stage, in a scratch worktree.
+S5 was run on the partition as rebuilt for T14. T21 is the top's make
+build of bf78f89; T21r is T21's routed database finished without the ECO
+stage, in a scratch worktree.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -33.0 ps in func and capture, shift met (missed); flat the same | S8 2e4bdda; T19r 0fa793d, sign-off run and scripts/flat_timing.sh |
-| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu -18.6 ps at SS, -10.4 ps at FF, shift -1.7 ps at FF (missed); flat -23.2 ps and -20.3 ps | S8; T19r |
-| Slew, capacitance, fanout | lu_part pass; taupe_lu 111 slew misses at SS against 320 ps, and against the partition inputs' 200 ps (missed), clock slew met | S8; T19r |
-| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed) | S8; T19r with S9 |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -99.2 ps in func and capture, shift met (missed); flat -99.3 ps | S8 2e4bdda; T21r bf78f89, sign-off run and scripts/flat_timing.sh |
+| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu -33.5 ps at SS, -8.7 ps at FF, shift -0.3 ps at FF (missed); flat -33.5 ps and -17.6 ps | S8; T21r |
+| Slew, capacitance, fanout | lu_part pass; taupe_lu 94 slew misses at SS against 320 ps, and against the partition inputs' 200 ps (missed), clock slew met | S8; T21r |
+| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed) | S8; T21r with S9 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu DRC pass, 1 short on M7 in routing and LVS (missed; T17: 3 LVS shorts) | S9; T19r |
-| Skew at most 100 ps in func and each shift phase | flat: clk 204.9 ps at SS and 149.4 ps at FF, clk_shift0 298.8 ps, clk_shift1 113.8 ps (missed); tree stage of c1b8719: 87.7, 103.4 and 160.9 ps | scripts/clock_skew.sh on T19r; runs/clock_trees.rst, section 5 |
+| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu routing and LVS pass (T19r: 1 short), DRC pass on T19r, not ended on T21r at writing | S9; T19r; T21r |
+| Skew at most 100 ps in func and each shift phase | flat: clk 141.6 ps at SS and 135.7 ps at FF, clk_shift0 140.3 ps and 105.9 ps (missed), clk_shift1 to clk_shift3 40.5 ps (met); tree stage of T21: 89.1, 108.4 and 112.4 ps | scripts/clock_skew.sh on T21r; runs/clock_trees.rst, section 6 |
 | Update rate at least 3.2 on the workload | 1.126 (missed); model of the planned lane 1.600 | bench run test=workload; runs/model-rate.rst |
 | Banded matrix rate (reported) | 0.842 | bench run test=banded |
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
 | Top cells, planned 13,000 | 35,653 synthesized | T17 |
-| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T19r |
+| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T21r |
 | Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 26 and 18 (met) | S7 sign-off run; mutants runs mut9/2 and mut9/3, 0fa793d; runs/mutants.rst |
 | Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | runs/coverage.rst, 012b727 |
-| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T19r |
-| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T19r |
+| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T21r |
+| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T21r |
 
 ## Outlines and freeze
 
@@ -130,28 +130,29 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
 The design is not signed off. Every open check has a row in
 `signoff/pending`, and the main ones are these:
 
-* The top's latest routed build is T19 (runs/routing.rst, section 10).
-  Its ECO stage repaired every setup, hold and slew miss on the routed
-  parasitics, but its full route stopped at 38 violations (30 M6 shorts)
-  and was stopped; the sign-off run on T19's route without it (T19r,
-  runs/signoff.rst, section 6.3) leaves setup at -33.0 ps (46 endpoints),
-  hold at -18.6 ps at SS and -19.8 ps at TT, 111 slew misses at SS, and
-  one M7 short between VDD and fo_data[47], where the route reached a pin
-  widened by its own M6 wire from M7 beside a VDD strap.
+* The top's latest routed build is T21 (runs/routing.rst, section 11),
+  whose route ends with no violation. Its ECO stage repaired every setup,
+  hold and slew miss on its estimates, but its full route stood at 15
+  violations (shorts on M2 to M6) from the 5th round, as T19's had stood
+  at 38, and grew to 40 GB in its 7th round, where it was stopped before
+  it wrote a report. The sign-off run on T21's route without it (T21r,
+  runs/signoff.rst, section 6.5) leaves setup at -99.2 ps (15 endpoints,
+  a crossbar path through long-wire buffers), hold at -33.5 ps at SS and
+  94 slew misses at SS.
 * The ir check reads 4.2% against the top's 1.8% at the partitions' supply
-  pins on T19r as on T17, where it feeds each partition at its centre (a
-  grid study in runs/signoff.rst, section 3.4). The project's IR script
-  fails only the partition's VSS, 0.77% against its 0.75% share (S8, T19r).
+  pins on T21r as on T17 and T19r, where it feeds each partition at its
+  centre (a grid study in runs/signoff.rst, section 3.4). The project's IR
+  script fails only the partition's VSS, 0.77% against its 0.75% share
+  (S8, T19r); its run on T21r had not ended at writing.
 * The partition's views build their input setup checks at a 200 ps
   transition and give each input that limit, so the flat timing script and
-  the sign-off run now agree on T19r's setup (-33.0 ps). Their hold checks
-  are built at 0 ps, and flat hold still reads 5 to 10 ps worse than
-  through the views. The derate of the partition's paths is not in the
-  views.
-* The clock skew script reads 204.9 ps in func and 298.8 ps on clk_shift0
-  at SS on T19r. The tree change of c1b8719 (runs/clock_trees.rst, section
-  5) reads 87.7 ps, 103.4 ps at FF and 160.9 ps at the tree stage and has
-  not been routed.
+  the sign-off run agree on setup (-99.3 ps and -99.2 ps on T21r). Their
+  hold checks are built at 0 ps, and flat hold reads 9 ps worse than
+  through the views at FF on T21r. The derate of the partition's paths is
+  not in the views.
+* The clock skew script reads 141.6 ps in func and 140.3 ps on clk_shift0
+  at SS on T21r, with the tree change of c1b8719 (T19r: 204.9 ps and
+  298.8 ps); the other three shift phases meet 100 ps.
 * The update rate is 1.126 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
