@@ -91,7 +91,7 @@ LAYOUT_taupe_lu := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD
 # The top repairs the timing of its routed parasitics in an ECO stage, and
 # finishes from that.
 $(BUILD)/taupe_lu/eco.stamp: $(BUILD)/taupe_lu/route.stamp FORCE
-	$(call stamped,taupe_lu,eco,$< $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/taupe_lu/setup.tcl constraints/taupe_lu/flow.sdc,\
+	$(call stamped,taupe_lu,eco,$< $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/crossings.tcl flow/taupe_lu/setup.tcl constraints/taupe_lu/flow.sdc,\
 	    $(OPENROAD) flow/lib/extract.tcl && $(OPENROAD) flow/lib/eco.tcl)
 
 FINISH_FROM_lu_part  := route

@@ -80,13 +80,14 @@ check_placement -verbose
 
 # Rerouting
 # The repair changed a net when its pins, cells or cell positions moved.
-set changed 0
+set changed_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
-    incr changed
+    lappend changed_nets $net
 }
+set changed [llength $changed_nets]
 puts "ECO nets changed by the repair: $changed"
 
 if {$changed == 0} {
@@ -110,9 +111,47 @@ foreach net [$block getNets] {
 }
 
 # Guides
-# With the routed database's guides loaded, the resizer stopped on a net
-# whose guides reached one of its seven pins (RSZ-0074), so the repair runs
-# before any global route, and every net then gets new guides.
+# Nets that the repair left alone keep the guides of the route stage, whose
+# detailed route ended clean, and the changed nets take those of a new
+# global route. With new guides for every net, T21's ECO stage routed two
+# nets straight through u_part2 (flow/lib/crossings.tcl), where the route
+# stage's guides of the same nets cross no block. The router cannot start an
+# incremental route from the database's guides (it routed no net so), and
+# the repair runs before any global route: with the routed database's
+# guides loaded, the resizer stopped on a net whose guides reached one of
+# its seven pins (RSZ-0074).
+set changed_names {}
+foreach net $changed_nets {
+    dict set changed_names [$net getName] 1
+}
+set kept_guides {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_names [$net getName]]} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    if {[llength $guides]} {
+        dict set kept_guides [$net getName] $guides
+    }
+}
+puts "ECO nets that keep the route stage's guides: [dict size $kept_guides]"
+
+proc restore_guides {block kept_guides} {
+    dict for {name guides} $kept_guides {
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer x1 y1 x2 y2 congested
+            set box [odb::Rect]
+            $box init $x1 $y1 $x2 $y2
+            odb::dbGuide_create $net $layer $via_layer $box $congested
+        }
+    }
+}
+
 set_global_routing_layer_adjustment $signal_layers 0.25
 if {[info exists layer_adjustments]} {
     dict for {layer value} $layer_adjustments {
@@ -120,8 +159,42 @@ if {[info exists layer_adjustments]} {
     }
 }
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
-global_route -congestion_iterations $iterations -allow_congestion \
-    -congestion_report_file $out/reports/congestion_eco.rpt
+
+# Guides through a partition
+# A changed net whose guides run through a block's obstruction has its new
+# cells moved to the nearest row where the block leaves M6 free, and the
+# global route is run again. The detailed router cannot leave such a guide.
+source flow/lib/crossings.tcl
+proc eco_new_cell {name} {
+    global master_before
+    return [expr {![info exists master_before($name)]}]
+}
+for {set round 1} {1} {incr round} {
+    global_route -congestion_iterations $iterations -allow_congestion \
+        -congestion_report_file $out/reports/congestion_eco.rpt
+    restore_guides $block $kept_guides
+    set blocked [blocked_guides $block 5700]
+    puts "ECO guides through a block, round $round: [llength $blocked] [lmap item $blocked {lindex $item 0}]"
+    if {![llength $blocked]} break
+    if {$round == 3} {
+        error "ECO: guides still run through a block after 3 rounds: $blocked"
+    }
+    set moved [move_to_free_rows $block $blocked M6 eco_new_cell]
+    if {![llength $moved]} {
+        error "ECO: no new cell to move on the nets routed through a block: $blocked"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement -max_displacement {1000 200}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
 stage_time $level/eco_global_route $start
 
 # Detailed routing
@@ -132,9 +205,10 @@ stage_time $level/eco_global_route $start
 # database, with one net's wires destroyed, the router's first round took
 # 19 minutes for half the design at 4 threads and left 159 violations
 # there (trial on T19, stopped). T21's full route stood at 15 violations
-# (shorts on M2 to M6) from its 4th round, and grew from 21 GB to 40 GB in
-# its 7th, where it was stopped with no report, so a report is now written
-# after every round.
+# from its 4th round, 10 of them via stacks of two nets into u_part2, whose
+# new guides ran through it, and grew from 21 GB to 40 GB in its 7th round
+# (46 GB in a scratch rerun, stopped), so a report is written after every
+# round, and those guides are no longer made (above).
 set_thread_count $threads
 detailed_route -output_drc $out/reports/eco_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 30 -verbose 1
