@@ -237,3 +237,33 @@ section 11), which moves the placement a little, and the spread moves by
 11 to 15 ps with it. T21 misses 100 ps at the tree stage at FF in func and
 at SS in clk_shift0. The flat figures of T21's routed netlists are in
 runs/signoff.rst, section 6.6.
+
+7. Where the routed spread comes from (T21r)
+============================================
+
+A scratch copy of scripts/clock_skew.sh that lists each register's
+latencies was run on T21r's final netlists and parasitics (func, SS), and
+its late latencies were set against the tree-stage measure of section 6
+for the same 6,354 top register pins.
+
+* The partitions' registers span 884.3 to 946.3 ps, the top's 885.6 to
+  1,025.9 ps (median 936.9 ps, 99th percentile 990.5 ps). 188 top pins lie
+  more than 100 ps after the earliest pin: 134 in u_pivot.u_output, 36 in
+  u_pivot's column and pair registers, and 18 in the crossbar, whose 13
+  latest (1,015.7 to 1,025.9 ps) are source_value, rx_valid, rx_seq,
+  source_seq and broadcast_value registers.
+* At the tree stage the same top pins spanned 85.9 ps. From the tree
+  estimate to the routed netlist each pin's latency moved by -42.2 ps at
+  the median, but by -66.4 ps at the 5th percentile and -3.4 ps at the
+  95th, and by group from -9 ps (u_pivot.u_output, pair_max_high,
+  column_max) to -64 ps (u_values, u_regs). The tree estimate, with every
+  clock wire at M5's resistance (set_wire_rc in flow/lib/db.tcl) where the
+  router may use M4 to M7, misses the routed clock wires by up to 60 ps
+  between regions of the die, and that, more than the tree, makes the
+  141.6 ps.
+
+A fix has to balance the tree on routed or layer-true clock parasitics:
+either the top's clock nets held to the layers the estimate assumes and
+routed ahead of the signal nets, or a balance step after the
+detailed route on extracted parasitics. Neither has been built; the row
+clock_skew stays open.

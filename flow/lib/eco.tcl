@@ -62,21 +62,29 @@ repair_timing -hold -hold_margin 15 -verbose
 stage_time $level/eco_repair $start
 
 # Legalization
-# Cells the repair left alone are locked, so only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
+# Placed cells for which moves gives 0 are locked, so that only the others
+# move.
+proc legalize_only {block moves} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$moves $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement -max_displacement {1000 200}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Only new and resized cells move.
+proc eco_repaired_cell {inst} {
+    global master_before
     set name [$inst getName]
-    if {![info exists master_before($name)]} continue
-    if {$master_before($name) ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    return [expr {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]}]
 }
-detailed_placement -max_displacement {1000 200}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $block eco_repaired_cell
 
 # Rerouting
 # The repair changed a net when its pins, cells or cell positions moved.
@@ -169,6 +177,9 @@ proc eco_new_cell {name} {
     global master_before
     return [expr {![info exists master_before($name)]}]
 }
+proc eco_moved_cell {inst} {
+    return [expr {[$inst getName] in $::eco_moved}]
+}
 for {set round 1} {1} {incr round} {
     global_route -congestion_iterations $iterations -allow_congestion \
         -congestion_report_file $out/reports/congestion_eco.rpt
@@ -183,17 +194,8 @@ for {set round 1} {1} {incr round} {
     if {![llength $moved]} {
         error "ECO: no new cell to move on the nets routed through a block: $blocked"
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getName] in $moved || [$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement -max_displacement {1000 200}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    set ::eco_moved $moved
+    legalize_only $block eco_moved_cell
 }
 stage_time $level/eco_global_route $start
 
