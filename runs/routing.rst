@@ -660,3 +660,69 @@ after every round, so that a stopped route still leaves one.
 
 T21's routed database was finished without the ECO stage in a scratch
 worktree of bf78f89 (T21r, runs/signoff.rst, section 6.5).
+
+12. The ECO route's stall and its guides (T22)
+==============================================
+
+T21's ECO stage was run again in a scratch build folder from T21's routed
+database, with the flow of 252fefa and the detailed route stopped after
+its 6th round, so that its per-round reports could be read. It repeated
+T21's figures: 15,320 violations after the first round and 15 from the
+4th round on. The report of the 6th round names them:
+
+* 10 shorts and 2 end-of-line keep-outs of net23349 and net23380 against
+  u_part2, on M2 to M6, at x 342.1 and 492.4 um, the partition's west and
+  east edges, and one short of net23380 on M2;
+* 2 M3 spacings between new nets and VSS via pads (at 15.465, 54.523 um
+  and 323.265, 7.543 um).
+
+net23349 and net23380 each join a pair of the global-route stage's repair
+buffers on either side of u_part2. The ECO stage's new global route gave
+each a 151 um M2 guide straight through the partition, in rows (local y
+92.8 and 80.5 um) where its M6 is blocked as well, so every layer there
+has no capacity; with -allow_congestion the router kept them, since the
+M6 bands over the partition were congested too. The route stage's guides
+of the same nets crossed in M6 bands. A scan of the guides of every net
+(scratch script, the check of flow/lib/crossings.tcl) found three such
+nets in the ECO stage's guides and none in the route stage's. In its
+7th round the scratch route rose to 46 GB and was stopped.
+
+Since 355fb24 the ECO stage keeps the route stage's guides for every net
+that the repair left alone (53,204 nets) and takes a new global route only
+for the 1,555 changed nets. The router's incremental mode was tried
+first: in a fresh session it loads no route from the database and routed
+none of the marked nets ("rerouting 0 nets"), so the stage routes every
+net and then puts the kept guides back. A changed net whose guides still
+run more than 10 gcells inside a block's obstruction has its new cells
+moved to the centre of the nearest free M6 row of that block and the
+route is repeated, up to three times, and the stage stops with an error if
+any remains. On T21's ECO guides the check found the two nets of the
+stall (the third net of the scan reaches 4 gcells into u_part0, under the
+check's length); their buffers are older than the ECO stage, so the step
+would have stopped there with its error. On the repaired database with the
+kept guides it finds none, so the move has not been needed yet; a scratch
+run of it on T21's ECO guides, with those buffers counted as new, moved
+them into u_part2's M6 row at y 219.6 um, and the new route of the two
+nets crossed there on M6.
+
+T22 is the make build of 07fa706 from T21's route stage on. Its ECO stage
+read -99.3 ps setup and -33.5 ps hold before repair (TNS -256.7 ps), made
+the repair of T21 (251 slew violations, 296 buffers; 66 setup and 509 hold
+endpoints, 497 hold buffers; 1,555 nets), and found no guide in a block.
+Its full route went 15,930, 2,262, 1,378, 103, 3, 2, 2 and 0 violations
+in 8 rounds (61.5 min, 26.5 GB at most, 1,202,711 um). The finish stage
+reads -76.1 ps setup (TNS -231.4 ps) and +3.3 ps hold.
+
+The worst path, u_crossbar.pending[13] to u_crossbar.tx_credit[3] at SS,
+crosses a partition four times: three times over u_part1 (x 176 to
+331 um and back) and once over u_part2 (x 339 to 494 um), all at y 268 to
+284 um, where the partitions' M6 is blocked from local y 165.3 um to their
+top edge. Each crossing is one buffered wire of 21 to 35 fF that takes 103
+to 217 ps at SS. The repair had fixed this endpoint to +15 ps on its
+placement estimates of those wires. The cells of the crossbar's credit
+logic lie in the channels on both sides of u_part1, so its paths go over
+the partition and back; a placement region for that logic, or another
+pipeline stage, would shorten them. Neither has been tried.
+
+runs/taupe_lu_routed.png now shows T22's ECO database (flow/lib/image.tcl
+run directly on build/taupe_lu/eco.odb).

@@ -61,6 +61,7 @@ T19r  taupe_lu  sign    95a2c7b     -33.0   n/a       -19.8    721       1     3
 T20   taupe_lu  groute  03ff9aa     -59.6   -77.0     +11.5    2,020     stop  35,653
 T21   taupe_lu  route   bf78f89     -99.3   -256.7    -33.5    767       0     35,653
 T21r  taupe_lu  sign    bf78f89     -99.2   n/a       -33.5    767       0     35,653
+T22   taupe_lu  eco     07fa706     -76.1   -231.4    +3.3     767       0     35,653
 ====  ========  ======  ==========  ======  ========  =======  ========  ====  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
@@ -114,7 +115,11 @@ the flow's extraction at the start of its ECO stage at SS, TT and FF; its
 detailed route ended with no violation, and its ECO stage was stopped in
 its full route (routing.rst, section 11). T21r is T21's routed database
 finished without the ECO stage in a scratch worktree of bf78f89 and run in
-full (signoff.rst, section 6.5).
+full (signoff.rst, section 6.5). T22 is the make build of 07fa706 from
+T21's route stage on, whose ECO stage kept the route stage's guides for
+the nets its repair left alone; its ECO route ended with no violation,
+and its slack is the finish stage's extraction at SS, TT and FF
+(routing.rst, section 12).
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led

@@ -12,16 +12,15 @@ test control, 4 operation SRAMs).
 
 The design is **not signed off**. The partition is routed, has a GDS and
 its hand-off views, and its full sign-off run ends in SIGNOFF PASS (runs S6
-to S9, 28 checks; S9 on the GDS of this build). The top's latest full
-sign-off run is T21r's (runs/signoff.rst, section 6.5): T21's routed
-database without its ECO stage, whose full route was stopped at 15
-violations. T21's own route ends with no violation, and routing and LVS
-pass on the top, since the partition's LEF keeps in each pin's port only
-the pin wires that touch the pin. equiv, rtl, bench, gatesim, coverage
-and mutants (26 of 30) pass on T21r; its drc had not ended when this was
-written (T19r's passed). Setup (-99.2 ps), hold
-(-33.5 ps), slew, the clock skew (141.6 ps), the top's IR and the update
-rate remain.
+to S9, 28 checks; S9 on the GDS of this build). The top's latest build is
+T22 (make build of 07fa706): its ECO stage, which keeps the route stage's
+guides for the nets its repair leaves alone, routes with no violation, and
+its full sign-off run (runs/signoff.rst, section 7) passes routing, LVS,
+hold in every mode and corner, and the rest but these: setup (-76.1 ps on
+9 endpoints, crossbar paths that cross partitions several times), 44
+slews, one clock pin's slew (60.71 ps against 60 ps at TT), the ir check
+(a tool item, see Required tools), the clock skew (146.4 ps) and the
+update rate.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -31,26 +30,27 @@ Each figure below names the run that made it (runs/runs.rst and the
 records beside it) and its commit. S runs are `signoff run` on lu_part.
 S5 was run on the partition as rebuilt for T14. T21 is the top's make
 build of bf78f89; T21r is T21's routed database finished without the ECO
-stage, in a scratch worktree.
+stage, in a scratch worktree; T22 is the make build of 07fa706 from T21's
+route stage on, with its ECO stage.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -99.2 ps in func and capture, shift met (missed); flat -99.3 ps | S8 2e4bdda; T21r bf78f89, sign-off run and scripts/flat_timing.sh |
-| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu -33.5 ps at SS, -8.7 ps at FF, shift -0.3 ps at FF (missed); flat -33.5 ps and -17.6 ps | S8; T21r |
-| Slew, capacitance, fanout | lu_part pass; taupe_lu 94 slew misses at SS against 320 ps, and against the partition inputs' 200 ps (missed), clock slew met | S8; T21r |
-| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%, missed) | S8; T21r with S9 |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -76.1 ps in func and capture on 9 endpoints, shift met (missed); flat -76.2 ps | S8 2e4bdda; T22 07fa706, sign-off run and scripts/flat_timing.sh |
+| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu met at SS, TT and FF in every mode (met); flat +3.2 ps at SS, -3.2 ps at FF on 3 scan-input paths (missed) | S8; T22 |
+| Slew, capacitance, fanout | lu_part pass; taupe_lu 44 slew misses at SS, worst 431.5 ps against 320 ps (missed); clock slew 60.71 ps at one register pin at TT against 60 ps (missed) | S8; T22 |
+| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S8; T22 with S9 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
 | DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu routing and LVS pass (T19r: 1 short), DRC pass on T19r, not ended on T21r at writing | S9; T19r; T21r |
-| Skew at most 100 ps in func and each shift phase | flat: clk 141.6 ps at SS and 135.7 ps at FF, clk_shift0 140.3 ps and 105.9 ps (missed), clk_shift1 to clk_shift3 40.5 ps (met); tree stage of T21: 89.1, 108.4 and 112.4 ps | scripts/clock_skew.sh on T21r; runs/clock_trees.rst, section 6 |
+| Skew at most 100 ps in func and each shift phase | flat: clk 146.4 ps at SS and 138.4 ps at FF, clk_shift0 137.4 ps and 104.0 ps (missed), clk_shift1 to clk_shift3 40.5 ps (met); tree stage of T21: 89.1, 108.4 and 112.4 ps | scripts/clock_skew.sh on T22; runs/clock_trees.rst, sections 6 and 7 |
 | Update rate at least 3.2 on the workload | 1.126 (missed); model of the planned lane 1.600 | bench run test=workload; runs/model-rate.rst |
 | Banded matrix rate (reported) | 0.842 | bench run test=banded |
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
 | Top cells, planned 13,000 | 35,653 synthesized | T17 |
-| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T21r |
+| SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T22 |
 | Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 26 and 18 (met) | S7 sign-off run; mutants runs mut9/2 and mut9/3, 0fa793d; runs/mutants.rst |
 | Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | runs/coverage.rst, 012b727 |
-| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass with the mode switches | scripts/scan_shift.sh on the final netlists of S6 and T21r |
-| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T21r |
+| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass with the mode switches, 161,618 bits | scripts/scan_shift.sh on the final netlists of S6 and T22 |
+| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T22 |
 
 ## Outlines and freeze
 
@@ -109,6 +109,14 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME/platforms/asap7`). The project's sign-off is the installed
 `signoff` command, configured in `signoff/lu_part.toml` and
 `signoff/taupe_lu.toml`. Only its verdict SIGNOFF PASS counts as signed off.
+One item of it cannot serve this design and stays open as a `tool:` row in
+`signoff/pending`: the ir check's solver draws each hardened partition's
+current at one node on each of its supply straps, at the partition's
+centre, so the top's drop there (4.2%) is that of a point load. The
+project's `scripts/ir_both_loads.sh` stands in for the top: it draws each
+partition's own cell powers at the top's vias into its straps nearest to
+them, and reads the top at 1.35% at 1.25 times the load against the share
+of 2.25% (T21r).
 
 ## Layout of the repository
 
@@ -130,29 +138,36 @@ KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
 The design is not signed off. Every open check has a row in
 `signoff/pending`, and the main ones are these:
 
-* The top's latest routed build is T21 (runs/routing.rst, section 11),
-  whose route ends with no violation. Its ECO stage repaired every setup,
-  hold and slew miss on its estimates, but its full route stood at 15
-  violations (shorts on M2 to M6) from the 5th round, as T19's had stood
-  at 38, and grew to 40 GB in its 7th round, where it was stopped before
-  it wrote a report. The sign-off run on T21's route without it (T21r,
-  runs/signoff.rst, section 6.5) leaves setup at -99.2 ps (15 endpoints,
-  a crossbar path through long-wire buffers), hold at -33.5 ps at SS and
-  94 slew misses at SS.
-* The ir check reads 4.2% against the top's 1.8% at the partitions' supply
-  pins on T21r as on T17 and T19r, where it feeds each partition at its
-  centre (a grid study in runs/signoff.rst, section 3.4). The project's IR
-  script fails only the partition's VSS, 0.77% against its 0.75% share
-  (S8, T19r); its run on T21r had not ended at writing.
+* The top's latest build is T22 (runs/routing.rst, section 12). Its ECO
+  stage keeps the route stage's guides for the nets that the repair leaves
+  alone, since a new global route of every net took two nets through
+  u_part2 and stalled T19's and T21's ECO routes; T22's ECO route ends
+  with no violation. Its sign-off run (runs/signoff.rst, section 7) leaves
+  setup at -76.1 ps on 9 endpoints: the worst path, u_crossbar.pending[13]
+  to u_crossbar.tx_credit[3], crosses partitions four times, one buffered
+  wire of 103 to 217 ps each, because the crossbar's credit logic lies in
+  the channels on both sides of u_part1. A placement region for it, or a
+  pipeline stage, is still to be tried. 44 slews (worst 431.5 ps) and one
+  clock pin's slew (60.71 ps against 60 ps at TT) remain as well.
+* The ir check reads 4.2% against the top's 1.8% at the partitions'
+  supply pins on T22 as on T17 to T21r, where its solver draws each
+  partition's current at one node a strap (a grid study in
+  runs/signoff.rst, section 3.4). It is open as a tool item, and the
+  project's IR script stands in: it fails only the partition's VSS, 0.77%
+  against its 0.75% share at 1.25 times the load (S8, T21r).
 * The partition's views build their input setup checks at a 200 ps
   transition and give each input that limit, so the flat timing script and
-  the sign-off run agree on setup (-99.3 ps and -99.2 ps on T21r). Their
-  hold checks are built at 0 ps, and flat hold reads 9 ps worse than
-  through the views at FF on T21r. The derate of the partition's paths is
-  not in the views.
-* The clock skew script reads 141.6 ps in func and 140.3 ps on clk_shift0
-  at SS on T21r, with the tree change of c1b8719 (T19r: 204.9 ps and
-  298.8 ps); the other three shift phases meet 100 ps.
+  the sign-off run agree on setup (-76.2 ps and -76.1 ps on T22). Their
+  hold checks are built at 0 ps. At FF the sign-off run reads +3.3 ps
+  hold on T22 and the flat script -3.2 ps, on a path in the top alone
+  (scan_in[4] to the scan input of u_axi.write_strobe[3]), so that gap is
+  not the views'; its cause has not been found. The derate of the
+  partition's paths is not in the views.
+* The clock skew script reads 146.4 ps in func and 137.4 ps on clk_shift0
+  at SS on T22 (T21r: 141.6 ps and 140.3 ps); the other three shift phases
+  meet 100 ps. The top's registers spanned 85.9 ps at the tree stage;
+  routing moves each clock pin's latency from the tree estimate by -3 to
+  -66 ps across the die (runs/clock_trees.rst, section 7).
 * The update rate is 1.126 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
