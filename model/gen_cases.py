@@ -838,8 +838,13 @@ def lanes_case():
     # Sink rows close the pattern with dominant diagonals
     for lane in range(N_LANE):
         for row in sinks[lane]:
-            total = sum(min(abs(fp64.double(value)), 4.0) for (r, _), value in matrix.items()
-                        if r == row and not fp64.is_nan(value))
+            # Added one by one, left to right: Python 3.12 and later give
+            # sum() of floats a compensated addition, which moved the last
+            # bits of these diagonals and the cases written from them.
+            total = 0.0
+            for (r, _), value in matrix.items():
+                if r == row and not fp64.is_nan(value):
+                    total += min(abs(fp64.double(value)), 4.0)
             put(row, row, total + rng.uniform(1.0, 2.0))
 
     upper, lower = symbolic(order, columns_of(order, set(matrix)))
