@@ -19,8 +19,9 @@ its full sign-off run (runs/signoff.rst, section 7) passes routing, LVS,
 hold in every mode and corner, and the rest but these: setup (-76.1 ps on
 9 endpoints, crossbar paths that cross partitions several times), 44
 slews, one clock pin's slew (60.71 ps against 60 ps at TT), the ir check
-(a tool item, see Required tools), the clock skew (146.4 ps) and the
-update rate.
+(a tool item, see Required tools) and the update rate. Its verdict was
+SIGNOFF FAIL on the clock pin's slew, which had no pending row then and
+has one now; the project's skew script reads 146.4 ps against 100 ps.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -40,7 +41,7 @@ route stage on, with its ECO stage.
 | Slew, capacitance, fanout | lu_part pass; taupe_lu 44 slew misses at SS, worst 431.5 ps against 320 ps (missed); clock slew 60.71 ps at one register pin at TT against 60 ps (missed) | S8; T22 |
 | Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S8; T22 with S9 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu routing and LVS pass (T19r: 1 short), DRC pass on T19r, not ended on T21r at writing | S9; T19r; T21r |
+| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass; taupe_lu routing, LVS and DRC pass (DRC on 395 of 1,972 windows) | S9; T22 |
 | Skew at most 100 ps in func and each shift phase | flat: clk 146.4 ps at SS and 138.4 ps at FF, clk_shift0 137.4 ps and 104.0 ps (missed), clk_shift1 to clk_shift3 40.5 ps (met); tree stage of T21: 89.1, 108.4 and 112.4 ps | scripts/clock_skew.sh on T22; runs/clock_trees.rst, sections 6 and 7 |
 | Update rate at least 3.2 on the workload | 1.126 (missed); model of the planned lane 1.600 | bench run test=workload; runs/model-rate.rst |
 | Banded matrix rate (reported) | 0.842 | bench run test=banded |
