@@ -205,6 +205,6 @@ The design is not signed off. Every open check has a row in
   specification's figures remain the project's targets (design review,
   DR-09), and the synthesized sizes are reported against them above.
 
-CI (`.ci/run`) on a clean clone of 4e5f3e1 with an empty HOME passed, 7
-passed and 0 failed, in 16.4 minutes; most of it goes to the two mutation
-runs.
+CI (`.ci/run`) on a clean clone of acf685a with an empty HOME and the
+system's Python 3.13 passed, 7 passed and 0 failed, in 16.9 minutes; most
+of it goes to the two mutation runs.
