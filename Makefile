@@ -84,16 +84,26 @@ $(BUILD)/%/groute.stamp: $(BUILD)/%/cts.stamp FORCE
 $(BUILD)/%/route.stamp: $(BUILD)/%/groute.stamp FORCE
 	$(call stamped,$*,route,$< $(LIBRARY) flow/lib/route.tcl flow/$*/setup.tcl constraints/$*/flow.sdc,$(OPENROAD) flow/lib/route.tcl)
 
+# The top routes one round only, as the ECO stage routes every net again
+# (flow/taupe_lu/route.tcl).
+$(BUILD)/taupe_lu/route.stamp: $(BUILD)/taupe_lu/groute.stamp FORCE
+	$(call stamped,taupe_lu,route,$< $(LIBRARY) flow/taupe_lu/route.tcl flow/taupe_lu/setup.tcl constraints/taupe_lu/flow.sdc,$(OPENROAD) flow/taupe_lu/route.tcl)
+
 # Layouts merged into each level's GDS, beside the cells'
 LAYOUT_lu_part  := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 LAYOUT_taupe_lu := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD)/lu_part/abstract/lu_part.lef $(BUILD)/lu_part/final.gds
 
 # The top repairs the timing of its routed parasitics in an ECO stage of two
 # passes, each on the parasitics extracted from the database before it, and
-# finishes from that.
-$(BUILD)/taupe_lu/eco.stamp: $(BUILD)/taupe_lu/route.stamp FORCE
-	$(call stamped,taupe_lu,eco,$< $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_repair.tcl flow/lib/crossings.tcl flow/taupe_lu/setup.tcl constraints/taupe_lu/flow.sdc,\
-	    ROUTED=route $(OPENROAD) flow/lib/extract.tcl && ECO_PASS=1 $(OPENROAD) flow/lib/eco.tcl && \
+# finishes from that. Each pass has a stamp of its own, and only the second
+# reads the repairs of flow/lib/eco_repair.tcl.
+ECO_INPUTS := $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/crossings.tcl flow/taupe_lu/setup.tcl constraints/taupe_lu/flow.sdc
+$(BUILD)/taupe_lu/eco1.stamp: $(BUILD)/taupe_lu/route.stamp FORCE
+	$(call stamped,taupe_lu,eco1,$< $(ECO_INPUTS),\
+	    ROUTED=route $(OPENROAD) flow/lib/extract.tcl && ECO_PASS=1 $(OPENROAD) flow/lib/eco.tcl)
+
+$(BUILD)/taupe_lu/eco.stamp: $(BUILD)/taupe_lu/eco1.stamp FORCE
+	$(call stamped,taupe_lu,eco,$< $(ECO_INPUTS) flow/lib/eco_repair.tcl,\
 	    ROUTED=eco1 $(OPENROAD) flow/lib/extract.tcl && ECO_PASS=2 $(OPENROAD) flow/lib/eco.tcl)
 
 FINISH_FROM_lu_part  := route
@@ -141,7 +151,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
     $(eval .PHONY: $(level)-$(stage))\
     $(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).stamp)))
 
-.PHONY: taupe_lu-eco
+.PHONY: taupe_lu-eco1 taupe_lu-eco
+taupe_lu-eco1: $(BUILD)/taupe_lu/eco1.stamp
 taupe_lu-eco: $(BUILD)/taupe_lu/eco.stamp
 
 .PHONY: synth floorplan place cts groute route finish abstract views

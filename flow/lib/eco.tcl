@@ -12,12 +12,15 @@
 
 source flow/lib/setup.tcl
 source flow/lib/db.tcl
-source flow/lib/eco_repair.tcl
 set start [clock seconds]
 
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$pass ni {1 2}} {
     error "eco: ECO_PASS is $pass, not 1 or 2"
+}
+# Only the second pass calls these repairs, and only its stage reads them.
+if {$pass == 2} {
+    source flow/lib/eco_repair.tcl
 }
 lassign [dict get {1 {route eco1} 2 {eco1 eco}} $pass] from to
 set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
@@ -208,13 +211,42 @@ if {[info exists layer_adjustments]} {
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
 
 # Guides through a partition
-# A changed net whose guides run through a block's obstruction has its new
-# cells moved to the nearest row where the block leaves M6 free, and the
-# global route is run again. The detailed router cannot leave such a guide.
+# A net whose guides run through a block's obstruction has its new cells
+# moved to the nearest row where the block leaves M6 free, and the global
+# route is run again. The detailed router cannot leave such a guide. A net
+# with no new cell has its own cells moved, and every net on a moved cell
+# then takes a new guide: T25's global route left net23331 (split_843844 at
+# x 14.4 um to place23332 at x 177.3 um) on an M2 guide through u_part0 at
+# y 238 um, and the route stage's guides are kept for nets the repair
+# leaves alone.
 source flow/lib/crossings.tcl
 proc eco_new_cell {name} {
     global master_before
     return [expr {![info exists master_before($name)]}]
+}
+proc eco_any_cell {name} {
+    return 1
+}
+proc move_blocked_nets {block blocked} {
+    upvar kept_guides kept_guides
+    set moved {}
+    foreach item $blocked {
+        set cells [move_to_free_rows $block [list $item] M6 eco_new_cell]
+        if {![llength $cells]} {
+            set cells [move_to_free_rows $block [list $item] M6 eco_any_cell]
+        }
+        lappend moved {*}$cells
+    }
+    foreach name $moved {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $kept_guides [$net getName]]} {
+                dict unset kept_guides [$net getName]
+                puts "crossings: [$net getName] on moved cell $name takes a new guide"
+            }
+        }
+    }
+    return [lsort -unique $moved]
 }
 proc eco_moved_cell {inst} {
     return [expr {[$inst getName] in $::eco_moved}]
@@ -229,9 +261,9 @@ for {set round 1} {1} {incr round} {
     if {$round == 3} {
         error "ECO: guides still run through a block after 3 rounds: $blocked"
     }
-    set moved [move_to_free_rows $block $blocked M6 eco_new_cell]
+    set moved [move_blocked_nets $block $blocked]
     if {![llength $moved]} {
-        error "ECO: no new cell to move on the nets routed through a block: $blocked"
+        error "ECO: no movable cell on the nets routed through a block: $blocked"
     }
     set ::eco_moved $moved
     legalize_only $block eco_moved_cell
@@ -254,6 +286,10 @@ set_thread_count $threads
 detailed_route -output_drc $out/reports/eco${pass}_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 30 -verbose 1
 stage_time $level/eco${pass}_detailed_route $start
+
+# The kit's LEFs carry no antenna rules and it has no diode cell, so the
+# check is kept for the record only, as in the partition's route stage.
+check_antennas -report_file $out/reports/antenna_eco$pass.rpt
 
 save_stage $to
 stage_time $level/eco$pass $start
