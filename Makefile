@@ -96,14 +96,15 @@ LAYOUT_taupe_lu := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD
 # The top repairs the timing of its routed parasitics in an ECO stage of two
 # passes, each on the parasitics extracted from the database before it, and
 # finishes from that. Each pass has a stamp of its own, and only the second
-# reads the repairs of flow/lib/eco_repair.tcl.
+# reads the repairs of flow/lib/eco_repair.tcl and the clock balance's
+# inputs.
 ECO_INPUTS := $(LIBRARY) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/crossings.tcl flow/taupe_lu/setup.tcl constraints/taupe_lu/flow.sdc
 $(BUILD)/taupe_lu/eco1.stamp: $(BUILD)/taupe_lu/route.stamp FORCE
 	$(call stamped,taupe_lu,eco1,$< $(ECO_INPUTS),\
 	    ROUTED=route $(OPENROAD) flow/lib/extract.tcl && ECO_PASS=1 $(OPENROAD) flow/lib/eco.tcl)
 
 $(BUILD)/taupe_lu/eco.stamp: $(BUILD)/taupe_lu/eco1.stamp FORCE
-	$(call stamped,taupe_lu,eco,$< $(ECO_INPUTS) flow/lib/eco_repair.tcl,\
+	$(call stamped,taupe_lu,eco,$< $(ECO_INPUTS) flow/lib/eco_repair.tcl flow/taupe_lu/balance.tcl $(BUILD)/lu_part/reports/latency.txt,\
 	    ROUTED=eco1 $(OPENROAD) flow/lib/extract.tcl && ECO_PASS=2 $(OPENROAD) flow/lib/eco.tcl)
 
 FINISH_FROM_lu_part  := route

@@ -292,3 +292,83 @@ balance on global-route parasitics would not see the spread that makes the
 routed skew; it has to come from the detailed route's wires, so the fix
 left open is a balance step on the extracted parasitics after detailed
 routing, or clock nets routed ahead of the rest. Neither has been built.
+
+9. The routed spread lies in the trunk (T26)
+============================================
+
+T26 is T25's global-route database taken on by the flow of 3ef2d16
+(runs/routing.rst, section 15). Its route stage routes one round, and the
+ECO stage's first pass extracts it (build/taupe_lu/route.spef). A scratch
+script took every pin of the clk tree at the top, from the register clock
+pins and the partitions' clock pins back through the tree's buffers to the
+port, and read each pin's clk latency in func at SS twice in one session on
+the route stage's database: on placement estimates (the tree stage's
+model), then on the extracted parasitics. A second script listed the
+driver and net of each clock pin and the routed length of each clock net
+by layer.
+
+* Top registers (6,354 pins): 875.8 to 962.1 ps on estimates (median
+  922.7 ps), 821.5 to 930.6 ps extracted (median 873.9 ps, 1st and 99th
+  percentiles 850.7 and 928.0 ps). Each pin moved by -44.2 ps at the
+  median, -63.9 ps at the 5th percentile and -28.8 ps at the 95th, as in
+  T21r (section 7).
+* The partitions' clock pins moved from 670.6, 678.3, 681.3 and 647.4 ps
+  to 614.0, 625.2, 642.2 and 642.2 ps (u_part0 to u_part3): -56.6 ps at
+  u_part0 and -5.3 ps at u_part3.
+* The 6,354 registers hang on 748 leaf buffers. From its leaf buffer's
+  input to the register pin, the routed latency differs from the estimate
+  by -2.7 ps to +1.8 ps (5th and 95th percentiles; -8.1 to +9.2 ps at the
+  extremes). At the leaf buffers' inputs it differs by -62.8 to -29.9 ps
+  (same percentiles; -73.1 to -8.5 ps at the extremes). The spread thus
+  comes from the trunk above the leaf buffers, not from the leaf nets.
+* Over the 1,006 buffer-to-buffer stages of the trunk, single stages err by
+  -23.3 ps to +28.0 ps. The fastest against its estimate is
+  clknet_6_42_0_clk_core (15 leaf buffers; routed 98.9 um on M6, 45.6 um on
+  M5, 22.6 um on M4): 88 to 91 ps estimated, 66 to 70 ps extracted, with
+  20.9 fF of extracted capacitance in all. The slowest is clknet_copy_1,
+  one leaf buffer 157.6 um away on M7: 75.4 ps estimated, 103.3 ps
+  extracted (43.2 fF); clknet_copy_2 (140.8 um on M7) is 12.6 ps slow.
+* The routed clock wires of the top total 5.6 mm on M2, 4.4 mm on M3,
+  6.3 mm on M4, 4.0 mm on M5, 1.1 mm on M6 and 1.3 mm on M7, where the tree
+  stage estimates every clock wire at M5's resistance and capacitance.
+
+So the tree builder balances on long trunk wires whose one-layer estimate
+errs by up to about 25 ps a stage either way, depending on the layers and
+the neighbours that the router gives them. Since the leaf stages keep
+their estimate within a few picoseconds, the ECO stage's second pass now
+balances clk at the leaf buffers' inputs on the extracted parasitics
+(balance_clock_leaves in flow/lib/eco_repair.tcl): each group of
+registers below one leaf buffer, and each partition clock pin with the
+partition's own insertion delay, whose mean latency at SS lies more than
+40 ps before the latency that 98% of the sinks reach, takes delay buffers
+(BUFx2) ahead of its leaf buffer, next to it, in up to three rounds and at
+most six buffers a group. The trunk nets' pins then move only to the
+delay buffers beside their old loads.
+
+A scratch session ran the procedure on T26's route-stage database as the
+second pass loads it (extracted parasitics for the nets it leaves alone,
+placement estimates for new nets, 5.4 min at 4 threads). Group means of
+clk latency, least, 2nd percentile, median, 98th percentile and most:
+
+======  ======  ================================================
+Corner  When    Group means (ps)
+======  ======  ================================================
+SS      before  830.5, 852.3, 873.9, 918.9, 950.8
+SS      after   878.3, 878.8, 889.4, 918.9, 950.8
+FF      before  488.9, 508.9, 526.6, 561.0, 571.1
+FF      after   495.9, 523.6, 533.7, 561.1, 571.1
+======  ======  ================================================
+
+It inserted 649 delay buffers on 468 of the 752 groups (748 leaf buffers
+and four partition pins; the late bar was 918.3 ps). The latest groups are
+untouched, since the procedure only adds delay: the falling-edge sinks
+below delaybuf_89_clk (950.8 ps) and two lockup-latch buffers of chain
+group 2 (939.8 and 939.3 ps), then clkbuf_leaf_197_clk_core and
+clkbuf_leaf_196_clk_core (930.3 and 930.2 ps, near x 516 um, y 100 um).
+The worst setup slack before repair went from -13.9 ps to -36.5 ps, and
+hold from -37.5 ps to -15.7 ps; the pass's repairs come after the balance.
+These are predictions on the first pass's input and on estimates for the
+new wires; no second pass with the balance has been routed yet, so the
+flat skew that it gives is not known, and the row clock_skew stays open.
+Whether the trunk's extracted delays hold from one full route to the next
+(the first pass's route against the second's) is also still to measure.

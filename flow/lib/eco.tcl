@@ -21,6 +21,7 @@ if {$pass ni {1 2}} {
 # Only the second pass calls these repairs, and only its stage reads them.
 if {$pass == 2} {
     source flow/lib/eco_repair.tcl
+    source flow/taupe_lu/balance.tcl
 }
 lassign [dict get {1 {route eco1} 2 {eco1 eco}} $pass] from to
 set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
@@ -79,7 +80,11 @@ foreach inst [$block getInsts] {
 # wires. T17's ECO stage repaired to its margins of 0 slew, 5 ps setup and
 # 10 ps hold, and its full route then left 85 slew misses (up to 478 ps),
 # setup at -17.6 ps and hold at -3.4 ps.
+# The second pass first balances clk on the extracted parasitics (early
+# leaf groups to within 40 ps of the latency that 98% of the sinks reach),
+# so that the timing repairs see the clock as it will be.
 if {$pass == 2} {
+    balance_clock_leaves clk [partition_internal $build/lu_part/reports/latency.txt] 0.98 40.0 6
     rebuild_failing_trees 0
 }
 repair_design -slew_margin 20
