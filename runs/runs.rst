@@ -14,59 +14,60 @@ runs of 2026-12-24 (P4 on) are given with propagated clocks after the tree;
 their hold is the worst of both corners after repair, and the routed and
 signed-off rows are from the sign-off command's own extraction.
 
-====  ========  ======  ==========  ======  ========  =======  ========  ====  ======
-Run   Level     Stage   Commit      WNS ps  TNS ps    Hold ps  Overflow  DRC   Cells
-====  ========  ======  ==========  ======  ========  =======  ========  ====  ======
-P1    lu_part   place   early       +14.1   0         -13.9    n/a       n/a   49,732
-P2    lu_part   place   early       +3.3    0         n/a      n/a       n/a   45,180
-P3    lu_part   place   df2a7e5     -7.3    -17.7     -14.1    n/a       n/a   46,071
-T1    taupe_lu  place   early       -203.8  -185,658  n/a      n/a       n/a   36,012
-T2    taupe_lu  place   5f987c2     -144.3  -9,642    n/a      n/a       n/a   n/a
-T3    taupe_lu  place   df2a7e5     -107.2  -1,238    +4.1     n/a       n/a   36,092
-T4    taupe_lu  place   ff1316f     -268.8  -19,330   +7.9     n/a       n/a   35,699
-T5    taupe_lu  place   1dbddd6     -137.9  -390.1    +10.5    n/a       n/a   35,764
-C1    lu_part   cts     83efa6f     +10.5   0         +14.8    n/a       n/a   46,071
-R1    lu_part   route   ced123b     n/a     n/a       n/a      0         stop  46,071
-R4    lu_part   route   128a409     n/a     n/a       n/a      0         0     46,071
-S1    lu_part   sign    b84c0d1     +9.2    0         +9.2     0         0     46,071
-S2    lu_part   sign    b84c0d1     -0.1    -0.1      +9.2     0         0     46,071
-S3    lu_part   sign    68d0202     +31.8   0         +9.2     0         0     46,071
-S4    lu_part   sign    18385a5     +19.0   0         +7.6     0         0     46,071
-T6    taupe_lu  cts     2f31a4a     -252.7  n/a       +11.8    75,053    n/a   35,764
-T7    taupe_lu  place   b84c0d1     +32.3   0         n/a      n/a       n/a   35,764
-T8    taupe_lu  cts     b84c0d1     -38.4   n/a       -45.3    103,693   n/a   35,764
-T9    taupe_lu  place   18385a5-    +2.8    n/a       n/a      41,680    n/a   35,764
-T10   taupe_lu  place   18385a5     -228.7  n/a       n/a      4,504     n/a   35,764
-T11   taupe_lu  cts     18385a5     -50.4   n/a       +8.3     3,716     n/a   35,764
-T12a  taupe_lu  cts     13d733e-    -17.0   n/a       +6.5     4,450     n/a   35,764
-T12b  taupe_lu  cts     13d733e-    -7.4    n/a       -16.3    945       n/a   35,764
-T12c  taupe_lu  cts     13d733e-    +0.4    n/a       +7.9     1,086     n/a   35,764
-T12d  taupe_lu  cts     13d733e-    +0.4    n/a       +8.7     2,492     n/a   35,764
-T13   taupe_lu  cts     f3eeb71     -14.0   n/a       +0.5     28        n/a   35,764
-S5    lu_part   sign    0ab7d2c     +17.8   0         +7.4     0         0     46,071
-T14   taupe_lu  route   0ab7d2c     -101.5  -1,441.1  -5.5     741       0     35,764
-S6    lu_part   sign    1fb9ec7     +17.8   0         +7.4     0         0     46,071
-S7    lu_part   sign    459bd6b     +17.8   0         +7.4     0         0     46,071
-T15   taupe_lu  sign    459bd6b     -886.6  n/a       -346.0   698       1     36,020
-T16   taupe_lu  route   cd226d0     -21.8   -206.5    -39.4    615       1     36,020
-T16r  taupe_lu  sign    d0a5190     -21.8   n/a       -42.9    615       1     36,020
-S8    lu_part   sign    2e4bdda     +17.8   0         +7.4     0         0     46,071
-T17   taupe_lu  route   6daf150     -47.2   -153.0    -16.3    514       0     35,653
-T17r  taupe_lu  sign    6daf150     -47.2   n/a       -16.3    514       0     35,653
-T18   taupe_lu  groute  034b154     -181.4  n/a       +5.1     465       n/a   35,653
-T19a  taupe_lu  groute  95a2c7b-    -26.2   n/a       +13.4    721       n/a   35,653
-T19   taupe_lu  route   95a2c7b     -33.0   -656.4    -25.0    721       1     35,653
-S9    lu_part   sign    95a2c7b     +17.8   0         +7.4     0         0     46,071
-T19r  taupe_lu  sign    95a2c7b     -33.0   n/a       -19.8    721       1     35,653
-T20   taupe_lu  groute  03ff9aa     -59.6   -77.0     +11.5    2,020     stop  35,653
-T21   taupe_lu  route   bf78f89     -99.3   -256.7    -33.5    767       0     35,653
-T21r  taupe_lu  sign    bf78f89     -99.2   n/a       -33.5    767       0     35,653
-T22   taupe_lu  eco     07fa706     -76.1   -231.4    +3.3     767       0     35,653
-T22s  taupe_lu  sign    07fa706     -76.1   n/a       +3.3     767       0     35,653
-S10   lu_part   sign    d80f9fb     +17.8   0         +7.4     0         0     46,071
-T24   taupe_lu  place   d80f9fb     -94.1   -94.7     n/a      n/a       n/a   35,653
-T25   taupe_lu  groute  f58cff9     -14.2   -15.2     +8.7     1,154     11    35,653
-====  ========  ======  ==========  ======  ========  =======  ========  ====  ======
+====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
+Run   Level     Stage   Commit      WNS ps  TNS ps    Hold ps  Overflow  DRC     Cells
+====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
+P1    lu_part   place   early       +14.1   0         -13.9    n/a       n/a     49,732
+P2    lu_part   place   early       +3.3    0         n/a      n/a       n/a     45,180
+P3    lu_part   place   df2a7e5     -7.3    -17.7     -14.1    n/a       n/a     46,071
+T1    taupe_lu  place   early       -203.8  -185,658  n/a      n/a       n/a     36,012
+T2    taupe_lu  place   5f987c2     -144.3  -9,642    n/a      n/a       n/a     n/a
+T3    taupe_lu  place   df2a7e5     -107.2  -1,238    +4.1     n/a       n/a     36,092
+T4    taupe_lu  place   ff1316f     -268.8  -19,330   +7.9     n/a       n/a     35,699
+T5    taupe_lu  place   1dbddd6     -137.9  -390.1    +10.5    n/a       n/a     35,764
+C1    lu_part   cts     83efa6f     +10.5   0         +14.8    n/a       n/a     46,071
+R1    lu_part   route   ced123b     n/a     n/a       n/a      0         stop    46,071
+R4    lu_part   route   128a409     n/a     n/a       n/a      0         0       46,071
+S1    lu_part   sign    b84c0d1     +9.2    0         +9.2     0         0       46,071
+S2    lu_part   sign    b84c0d1     -0.1    -0.1      +9.2     0         0       46,071
+S3    lu_part   sign    68d0202     +31.8   0         +9.2     0         0       46,071
+S4    lu_part   sign    18385a5     +19.0   0         +7.6     0         0       46,071
+T6    taupe_lu  cts     2f31a4a     -252.7  n/a       +11.8    75,053    n/a     35,764
+T7    taupe_lu  place   b84c0d1     +32.3   0         n/a      n/a       n/a     35,764
+T8    taupe_lu  cts     b84c0d1     -38.4   n/a       -45.3    103,693   n/a     35,764
+T9    taupe_lu  place   18385a5-    +2.8    n/a       n/a      41,680    n/a     35,764
+T10   taupe_lu  place   18385a5     -228.7  n/a       n/a      4,504     n/a     35,764
+T11   taupe_lu  cts     18385a5     -50.4   n/a       +8.3     3,716     n/a     35,764
+T12a  taupe_lu  cts     13d733e-    -17.0   n/a       +6.5     4,450     n/a     35,764
+T12b  taupe_lu  cts     13d733e-    -7.4    n/a       -16.3    945       n/a     35,764
+T12c  taupe_lu  cts     13d733e-    +0.4    n/a       +7.9     1,086     n/a     35,764
+T12d  taupe_lu  cts     13d733e-    +0.4    n/a       +8.7     2,492     n/a     35,764
+T13   taupe_lu  cts     f3eeb71     -14.0   n/a       +0.5     28        n/a     35,764
+S5    lu_part   sign    0ab7d2c     +17.8   0         +7.4     0         0       46,071
+T14   taupe_lu  route   0ab7d2c     -101.5  -1,441.1  -5.5     741       0       35,764
+S6    lu_part   sign    1fb9ec7     +17.8   0         +7.4     0         0       46,071
+S7    lu_part   sign    459bd6b     +17.8   0         +7.4     0         0       46,071
+T15   taupe_lu  sign    459bd6b     -886.6  n/a       -346.0   698       1       36,020
+T16   taupe_lu  route   cd226d0     -21.8   -206.5    -39.4    615       1       36,020
+T16r  taupe_lu  sign    d0a5190     -21.8   n/a       -42.9    615       1       36,020
+S8    lu_part   sign    2e4bdda     +17.8   0         +7.4     0         0       46,071
+T17   taupe_lu  route   6daf150     -47.2   -153.0    -16.3    514       0       35,653
+T17r  taupe_lu  sign    6daf150     -47.2   n/a       -16.3    514       0       35,653
+T18   taupe_lu  groute  034b154     -181.4  n/a       +5.1     465       n/a     35,653
+T19a  taupe_lu  groute  95a2c7b-    -26.2   n/a       +13.4    721       n/a     35,653
+T19   taupe_lu  route   95a2c7b     -33.0   -656.4    -25.0    721       1       35,653
+S9    lu_part   sign    95a2c7b     +17.8   0         +7.4     0         0       46,071
+T19r  taupe_lu  sign    95a2c7b     -33.0   n/a       -19.8    721       1       35,653
+T20   taupe_lu  groute  03ff9aa     -59.6   -77.0     +11.5    2,020     stop    35,653
+T21   taupe_lu  route   bf78f89     -99.3   -256.7    -33.5    767       0       35,653
+T21r  taupe_lu  sign    bf78f89     -99.2   n/a       -33.5    767       0       35,653
+T22   taupe_lu  eco     07fa706     -76.1   -231.4    +3.3     767       0       35,653
+T22s  taupe_lu  sign    07fa706     -76.1   n/a       +3.3     767       0       35,653
+S10   lu_part   sign    d80f9fb     +17.8   0         +7.4     0         0       46,071
+T24   taupe_lu  place   d80f9fb     -94.1   -94.7     n/a      n/a       n/a     35,653
+T25   taupe_lu  groute  f58cff9     -14.2   -15.2     +8.7     1,154     11      35,653
+T26   taupe_lu  route   3ef2d16     -13.9   -68.2     -37.5    1,154     15,416  35,653
+====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
 The overflow of T6 and T8 comes from a global route of two congestion
@@ -130,7 +131,11 @@ make build of d80f9fb from an empty build folder on a new machine
 and T25 the make build of f58cff9 (the credit logic locked midway in the
 floorplan) to global route, whose repaired slack it gives; its DRC is the
 11 shorts that its detailed route had left after six rounds when the
-session ended (routing.rst, section 14).
+session ended (routing.rst, section 14). T26 is T25's global route taken
+on by the flow of 3ef2d16: its route stage is one round of detailed
+routing, whose violations the DRC column gives, and its slack is the ECO
+stage's extraction of it at SS, TT and FF before the first pass's repair
+(routing.rst, section 15).
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led

@@ -21,9 +21,11 @@ several times), 44 slews, one clock pin's slew (60.71 ps against 60 ps at
 TT), the ir check (a tool item, see Required tools) and the update rate;
 the project's skew script reads 146.4 ps against 100 ps. The ECO stage's
 second pass (3a6e0db) and the credit logic locked midway in the floorplan
-(f58cff9) aim at the setup and slew misses; the make build T25 of f58cff9
-carries both and has not yet reached sign-off (runs/routing.rst, section
-14).
+(f58cff9) aim at the setup and slew misses, and a clock balance on the
+extracted parasitics in that second pass (a29cbdb) at the skew. None of
+the three has reached a routed database yet: T26, which takes T25's global
+route on (runs/routing.rst, section 15), was in its ECO stage's first
+pass when this session landed.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -35,7 +37,8 @@ S10 ran on the partition as make rebuilt it from an empty build folder.
 S5 was run on the partition as rebuilt for T14. T21 is the top's make
 build of bf78f89; T21r is T21's routed database finished without the ECO
 stage, in a scratch worktree; T22 is the make build of 07fa706 from T21's
-route stage on, with its ECO stage.
+route stage on, with its ECO stage. T26 is T25's global route (f58cff9)
+taken on by the flow of 3ef2d16.
 
 | Target | Measured | Run, commit |
 |---|---|---|
@@ -94,7 +97,7 @@ rules script. It ends with a line `N passed, N failed`.
 |---|---|
 | `make ci` | the continuous-integration checks above |
 | `make synth`, `make place` | both levels through synthesis or placement |
-| `make lu_part-place`, `make taupe_lu-place` | one level through one stage (synth, floorplan, place, cts, groute, route, finish; the top also has eco, between route and finish) |
+| `make lu_part-place`, `make taupe_lu-place` | one level through one stage (synth, floorplan, place, cts, groute, route, finish; the top also has eco1 and eco, the ECO stage's two passes, between route and finish) |
 | `make views` | hand-off views of each level in build/LEVEL/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, DEF, SDC by mode, scan definition |
 | `make signoff` | every level from a clean checkout to GDS and views, `signoff run` at each level, then the project's own scripts; ends with `N passed, N failed` |
 | `make power-sources` | checks that signoff/taupe_lu.power.toml matches the bump sites of the top floorplan |
@@ -156,9 +159,17 @@ The design is not signed off. Every open check has a row in
   floorplan (f58cff9; placed worst slack -2.3 ps against -94.1 ps, and
   repaired global route -14.2 ps against T21's -46.0 ps, with 1,154
   overflows against 767). T25, the make build of f58cff9, carries both;
-  its detailed route went down to 10 shorts and then held between 10 and
-  16 for ten rounds until this session ended, so it has no routed timing
-  (runs/routing.rst, section 14).
+  its detailed route held between 10 and 16 shorts for 16 rounds. By the
+  first-round report of the same route (T26), the likely cause is one
+  net, net23331, whose global route ran on M2 through u_part0 (598 of
+  its 2,570 shorts); the ECO stage now moves the cells of such a net to
+  a free M6 row. T26 takes T25's global route on with a route stage of one round
+  (the ECO stage routes every net again) and ECO passes stamped apart;
+  its first pass's detailed route went from 15,151 violations to 2,146
+  in two rounds (runs/routing.rst, section 15) and has no routed timing
+  yet. At 8 threads each full detailed route of the top takes about two
+  hours here, so the route stage and two ECO passes do not fit in one
+  session.
 * The ir check reads 4.2% against the top's 1.8% at the partitions'
   supply pins on T22 as on T17 to T21r, where its solver draws each
   partition's current at one node a strap (a grid study in
@@ -180,12 +191,28 @@ The design is not signed off. Every open check has a row in
   -66 ps across the die (runs/clock_trees.rst, section 7), and the global
   route's parasitics do not show that spread (they shift every pin by 20
   to 33 ps, section 8), so the balance has to be made on the extracted
-  parasitics after detailed routing, which has not been built.
+  parasitics after detailed routing. On T26's route stage the spread lies
+  in the trunk above the leaf buffers (-62.8 to -29.9 ps against the
+  estimate, 5th to 95th percentile), while each leaf stage keeps within
+  3 ps (section 9). The ECO stage's second pass now delays early leaf
+  groups and partition pins on the extracted parasitics (a29cbdb); on
+  T26's route stage it took the groups' SS means from 830.5 to 950.8 ps
+  to 878.3 to 950.8 ps with 649 delay buffers, a prediction that no
+  routed run has yet tested.
 * The update rate is 1.126 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
   Reaching 3.2 needs a change of the plan (more accumulator banks and a
   gather and drain path beside the update issue).
+* `duplicates` pairs three places: the row packer of flow/lib/cluster.tcl
+  with the split-buffer packer of flow/taupe_lu/floorplan.tcl (6 lines of
+  the same shape, packing in opposite directions); flow/taupe_lu/route.tcl
+  with flow/lib/route.tcl (8 lines of loading and routing); and the sink
+  latency loop of balance_clock_leaves (flow/lib/eco_repair.tcl) with
+  sink_latency (flow/taupe_lu/balance.tcl). Each merge would change an
+  input of a stage already built (the partition's route, or the top's
+  floorplan or tree) and rebuild it, so they are left for a rebuild that
+  needs those stages anyway.
 * Both levels are far over their planned cell counts. The specification,
   Section 15.4, gives the corrected sizes.
 * The bench catches 26 of 30 mutants at the top (18 of 20 in control
