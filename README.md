@@ -23,9 +23,9 @@ the project's skew script reads 146.4 ps against 100 ps. The ECO stage's
 second pass (3a6e0db) and the credit logic locked midway in the floorplan
 (f58cff9) aim at the setup and slew misses, and a clock balance on the
 extracted parasitics in that second pass (a29cbdb) at the skew. None of
-the three has reached a routed database yet: T26, which takes T25's global
-route on (runs/routing.rst, section 15), was in its ECO stage's first
-pass when this session landed.
+the three has reached a sign-off run yet: T26, which takes T25's global
+route on (runs/routing.rst, section 15), routed its ECO stage's first pass
+clean and was in its second when this session landed.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -165,11 +165,12 @@ The design is not signed off. Every open check has a row in
   its 2,570 shorts); the ECO stage now moves the cells of such a net to
   a free M6 row. T26 takes T25's global route on with a route stage of one round
   (the ECO stage routes every net again) and ECO passes stamped apart;
-  its first pass's detailed route went from 15,151 violations to 2,146
-  in two rounds (runs/routing.rst, section 15) and has no routed timing
-  yet. At 8 threads each full detailed route of the top takes about two
-  hours here, so the route stage and two ECO passes do not fit in one
-  session.
+  its first pass's detailed route converged from 15,151 violations to 0
+  by round 10 in 131 min (runs/routing.rst, section 15). The second pass,
+  with the clock balance, was routing when this session landed, so T26
+  has no routed timing yet. At 8 threads each full detailed route of the
+  top takes over two hours here, so the route stage and two ECO passes
+  do not fit in one session with a sign-off run after them.
 * The ir check reads 4.2% against the top's 1.8% at the partitions'
   supply pins on T22 as on T17 to T21r, where its solver draws each
   partition's current at one node a strap (a grid study in
