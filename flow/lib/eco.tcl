@@ -18,10 +18,11 @@ set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {$pass ni {1 2}} {
     error "eco: ECO_PASS is $pass, not 1 or 2"
 }
-# Only the second pass calls these repairs, and only its stage reads them.
+# The second pass's own steps and their settings are in
+# flow/lib/eco_repair.tcl (second_pass_step), which only its stamp reads,
+# so that changing them leaves the first pass built.
 if {$pass == 2} {
     source flow/lib/eco_repair.tcl
-    source flow/taupe_lu/balance.tcl
 }
 lassign [dict get {1 {route eco1} 2 {eco1 eco}} $pass] from to
 set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
@@ -37,7 +38,7 @@ set block [ord::get_db_block]
 # Nets that the repair makes or changes take placement estimates, and every
 # other net keeps its extracted parasitics, read over those.
 if {$pass == 2} {
-    use_m2_estimates
+    second_pass_step estimates
 }
 estimate_parasitics -placement
 foreach corner $corners {
@@ -80,23 +81,17 @@ foreach inst [$block getInsts] {
 # wires. T17's ECO stage repaired to its margins of 0 slew, 5 ps setup and
 # 10 ps hold, and its full route then left 85 slew misses (up to 478 ps),
 # setup at -17.6 ps and hold at -3.4 ps.
-# The second pass first balances clk on the extracted parasitics (early
-# leaf groups to within 40 ps of the latency that 98% of the sinks reach),
-# so that the timing repairs see the clock as it will be.
 if {$pass == 2} {
-    balance_clock_leaves clk [partition_internal $build/lu_part/reports/latency.txt] 0.98 40.0 6
-    rebuild_failing_trees 0
+    second_pass_step before_repair
 }
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning -verbose
 if {$pass == 2} {
-    widen_input_hold 30
+    second_pass_step before_hold
 }
 repair_timing -hold -hold_margin 15 -verbose
-# A cell swapped by replace_cell ahead of the resizer's own repairs stopped
-# them (EST-0104, inconsistent parasitics state), so the clock pins come last.
 if {$pass == 2} {
-    resize_clock_leaves tt 57
+    second_pass_step after_repair
 }
 puts "ECO pass $pass after repair"
 report_tns

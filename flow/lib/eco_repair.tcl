@@ -5,6 +5,35 @@
 # Each procedure acts on the loaded design with its routed parasitics and
 # prints what it changed. The first pass calls none of them.
 
+source flow/taupe_lu/balance.tcl
+
+# The second pass's steps, in the order that flow/lib/eco.tcl calls them:
+# - estimates, ahead of the placement estimates: new wires as M2 (below).
+# - before_repair: clk balanced on the extracted parasitics, early leaf
+#   groups to within 40 ps of the latency that 98% of the sinks reach, so
+#   that the timing repairs see the clock as it will be. This step no
+#   longer removes the buffer trees of failing setup paths for the repair
+#   to build again (3a6e0db): on T26's eco1 database that took setup from
+#   -22.0 ps to -1,886.7 ps (26 buffers on the paths of 10 endpoints), and
+#   repair_design only back to -418.4 ps; after the balance, -5,985.1 ps
+#   and -551.6 ps at the operation SRAMs' data inputs, and -183.5 ps after
+#   repair_timing.
+# - before_hold: inputs timed from clk repair hold with 30 ps more.
+# - after_repair: clock pins over 57 ps at TT have their drivers sized up.
+#   A cell swapped by replace_cell ahead of the resizer's own repairs
+#   stopped them (EST-0104, inconsistent parasitics state), so the clock
+#   pins come last.
+proc second_pass_step {step} {
+    global build
+    switch -- $step {
+        estimates     { use_m2_estimates }
+        before_repair { balance_clock_leaves clk [partition_internal $build/lu_part/reports/latency.txt] 0.98 40.0 6 }
+        before_hold   { widen_input_hold 30 }
+        after_repair  { resize_clock_leaves tt 57 }
+        default       { error "eco: no second-pass step $step" }
+    }
+}
+
 # Estimates of new wires
 # The top's long crossbar nets between partitions run on M2 in the 4.5 um
 # channel above them or on M6 in the partitions' bands. T22's ECO stage
@@ -54,65 +83,6 @@ proc resize_clock_leaves {corner target} {
         puts "ECO clock driver $name: $master to $bigger"
     }
     puts "ECO clock pins over $target ps at $corner: $count, drivers sized up: [dict size $drivers]"
-}
-
-# Buffer trees of failing setup paths
-# In T22, u_crossbar.pending[13] fed loads in the channels on both sides of
-# u_part1 through one buffer tree that went first to the far channel and came
-# back (wire34808, wire33772 and wire34668, then _43226_ beside the flop),
-# crossing the partition twice, and the first pass's repair kept that shape.
-# The buffers of every net on a path below
-# the slack bar, from each logic driver to its logic loads, are removed, and
-# repair_design and repair_timing then buffer those nets again from their
-# pins' positions. Clock and hold buffers stay.
-proc repair_buffer {inst} {
-    set name [get_full_name $inst]
-    return [expr {[string match BUF* [get_property $inst ref_name]] && ![string match clk* $name]
-                  && ![string match hold* $name] && ![string match *delay* $name]}]
-}
-
-proc buffer_tree {driver} {
-    set found {}
-    set queue [list $driver]
-    while {[llength $queue]} {
-        set pin [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
-            set inst [get_cells -of_objects $load]
-            if {![repair_buffer $inst]} continue
-            set name [get_full_name $inst]
-            if {[dict exists $found $name]} continue
-            dict set found $name 1
-            lappend queue [get_pins -of_objects $inst -filter "direction==output"]
-        }
-    }
-    return [dict keys $found]
-}
-
-proc rebuild_failing_trees {slack_bar} {
-    set drivers {}
-    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_bar]
-    foreach path_end $ends {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [get_cells -of_objects $pin]
-            if {[repair_buffer $inst] || [string match clk* [get_full_name $inst]]} continue
-            dict set drivers [get_full_name $pin] $pin
-        }
-    }
-    set buffers {}
-    dict for {name pin} $drivers {
-        foreach buffer [buffer_tree $pin] {
-            dict set buffers $buffer 1
-        }
-    }
-    set buffers [dict keys $buffers]
-    puts "ECO failing setup endpoints: [llength $ends], logic drivers on their paths: [dict size $drivers], buffers removed: [llength $buffers]"
-    # remove_buffers with no name removes every buffer in the design.
-    if {[llength $buffers]} {
-        remove_buffers {*}$buffers
-    }
 }
 
 # Input hold toward flat timing
