@@ -368,7 +368,25 @@ clkbuf_leaf_196_clk_core (930.3 and 930.2 ps, near x 516 um, y 100 um).
 The worst setup slack before repair went from -13.9 ps to -36.5 ps, and
 hold from -37.5 ps to -15.7 ps; the pass's repairs come after the balance.
 These are predictions on the first pass's input and on estimates for the
-new wires; no second pass with the balance has been routed yet, so the
-flat skew that it gives is not known, and the row clock_skew stays open.
-Whether the trunk's extracted delays hold from one full route to the next
-(the first pass's route against the second's) is also still to measure.
+new wires.
+
+The second pass of T26 then ran the balance on eco1, the first pass's
+clean route (runs/routing.rst, section 15):
+
+======  ======  ================================================
+Corner  When    Group means (ps)
+======  ======  ================================================
+SS      before  840.4, 858.0, 880.0, 932.0, 954.7
+SS      after   891.6, 893.5, 904.6, 932.0, 954.7
+FF      before  494.5, 511.6, 529.7, 568.0, 573.7
+FF      after   497.6, 531.5, 541.4, 568.0, 573.7
+======  ======  ================================================
+
+with 900 delay buffers on 526 groups (late bar 933.2 ps). Before the
+balance, eco1's group means lie 4 to 13 ps after the one-round route's at
+each percentile, with the same latest groups, so the trunk's routed
+delays came out alike from two full routes of the same guides. The
+balance alone took the worst setup slack from -22.0 ps to -43.7 ps ahead
+of the repair. No second pass with the balance has finished its route
+yet, so the flat skew that it gives is not known, and the row clock_skew
+stays open.

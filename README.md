@@ -20,9 +20,10 @@ routing, LVS, hold in every mode and corner, and the rest but these: setup
 several times), 44 slews, one clock pin's slew (60.71 ps against 60 ps at
 TT), the ir check (a tool item, see Required tools) and the update rate;
 the project's skew script reads 146.4 ps against 100 ps. The ECO stage's
-second pass (3a6e0db) and the credit logic locked midway in the floorplan
-(f58cff9) aim at the setup and slew misses, and a clock balance on the
-extracted parasitics in that second pass (a29cbdb) at the skew. None of
+second pass (3a6e0db, without its tree rebuild since 7d8868e) and the
+credit logic locked midway in the floorplan (f58cff9) aim at the setup and
+slew misses, and a clock balance on the extracted parasitics in that
+second pass (a29cbdb) at the skew. None of
 the three has reached a sign-off run yet: T26, which takes T25's global
 route on (runs/routing.rst, section 15), routed its ECO stage's first pass
 clean and was in its second when this session landed.
@@ -166,7 +167,9 @@ The design is not signed off. Every open check has a row in
   a free M6 row. T26 takes T25's global route on with a route stage of one round
   (the ECO stage routes every net again) and ECO passes stamped apart;
   its first pass's detailed route converged from 15,151 violations to 0
-  by round 10 in 131 min (runs/routing.rst, section 15). The second pass,
+  by round 10 in 131 min (runs/routing.rst, section 15). The second
+  pass's tree rebuild (3a6e0db) took setup to -183.5 ps after repair on
+  that database and was removed (7d8868e); the second pass without it,
   with the clock balance, was routing when this session landed, so T26
   has no routed timing yet. At 8 threads each full detailed route of the
   top takes over two hours here, so the route stage and two ECO passes
@@ -197,9 +200,9 @@ The design is not signed off. Every open check has a row in
   estimate, 5th to 95th percentile), while each leaf stage keeps within
   3 ps (section 9). The ECO stage's second pass now delays early leaf
   groups and partition pins on the extracted parasitics (a29cbdb); on
-  T26's route stage it took the groups' SS means from 830.5 to 950.8 ps
-  to 878.3 to 950.8 ps with 649 delay buffers, a prediction that no
-  routed run has yet tested.
+  T26's clean first-pass route it took the groups' SS means from 840.4 to
+  954.7 ps to 891.6 to 954.7 ps with 900 delay buffers, a prediction that
+  no routed run has yet tested.
 * The update rate is 1.126 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
