@@ -67,6 +67,7 @@ S10   lu_part   sign    d80f9fb     +17.8   0         +7.4     0         0      
 T24   taupe_lu  place   d80f9fb     -94.1   -94.7     n/a      n/a       n/a     35,653
 T25   taupe_lu  groute  f58cff9     -14.2   -15.2     +8.7     1,154     11      35,653
 T26   taupe_lu  route   3ef2d16     -13.9   -68.2     -37.5    1,154     15,416  35,653
+T26e  taupe_lu  eco1    3ef2d16     -22.0   -79.2     +8.5     n/a       0       35,653
 ====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
@@ -135,7 +136,9 @@ session ended (routing.rst, section 14). T26 is T25's global route taken
 on by the flow of 3ef2d16: its route stage is one round of detailed
 routing, whose violations the DRC column gives, and its slack is the ECO
 stage's extraction of it at SS, TT and FF before the first pass's repair
-(routing.rst, section 15).
+(routing.rst, section 15). T26e is T26's first ECO pass, whose full route
+ended with no violation; its slack is the second pass's extraction of it
+at SS, TT and FF, before any step of that pass.
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led
