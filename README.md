@@ -167,11 +167,12 @@ The design is not signed off. Every open check has a row in
   a free M6 row. T26 takes T25's global route on with a route stage of one round
   (the ECO stage routes every net again) and ECO passes stamped apart;
   its first pass's detailed route converged from 15,151 violations to 0
-  by round 10 in 131 min (runs/routing.rst, section 15). The second
+  by round 10 in 131 min (runs/routing.rst, section 15), and reads setup
+  -22.0 ps and hold +8.5 ps on its own extraction (row T26e). The second
   pass's tree rebuild (3a6e0db) took setup to -183.5 ps after repair on
   that database and was removed (7d8868e); the second pass without it,
-  with the clock balance, was routing when this session landed, so T26
-  has no routed timing yet. At 8 threads each full detailed route of the
+  with the clock balance, ends its repair at -0.21 ps and was routing
+  when this session landed, so T26 has no final database yet. At 8 threads each full detailed route of the
   top takes over two hours here, so the route stage and two ECO passes
   do not fit in one session with a sign-off run after them.
 * The ir check reads 4.2% against the top's 1.8% at the partitions'
