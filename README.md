@@ -249,7 +249,8 @@ The design is not signed off. Every open check has a row in
   specification's figures remain the project's targets (design review,
   DR-09), and the synthesized sizes are reported against them above.
 
-CI (`.ci/run`) on a clean clone of e49210d with an empty HOME and the
-system's Python 3.13 passed, 7 passed and 0 failed, in 36.1 minutes, with
-the top's detailed route running beside it on 8 of the 15 cores; alone, on
-acf685a, it took 16.9 minutes, most of it in the two mutation runs.
+CI (`.ci/run`) on a clean clone of ffea45a with an empty HOME and the
+system's Python 3.13 passed, 7 passed and 0 failed, in 39.0 minutes, with
+the top's ECO stage running beside it on 8 of the 15 cores (the commits
+after ffea45a change only README and runs/); alone, on acf685a, it took
+16.9 minutes, most of it in the two mutation runs.
