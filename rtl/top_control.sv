@@ -30,8 +30,9 @@ module top_control (
     CLEANUP
   } state_t;
 
-  state_t     state;
-  logic [3:0] idle_seen;
+  state_t      state;
+  logic [3:0]  idle_seen;
+  logic [31:0] count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,10 +49,13 @@ module top_control (
   assign flush  = (state == CLEANUP);
   assign busy   = (state != IDLE);
 
+  // The running count reaches CYCLES only when BUSY clears, so a read while
+  // BUSY returns the figure of the factorization before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
       done_event <= 1'b0;
+      count      <= 32'd0;
       cycles     <= 32'd0;
     end else begin
       done_event <= 1'b0;
@@ -63,8 +67,8 @@ module top_control (
         end
         PENDING: begin
           if (start) begin
-            state  <= RUN;
-            cycles <= 32'd0;
+            state <= RUN;
+            count <= 32'd0;
           end
         end
         RUN: begin
@@ -72,12 +76,13 @@ module top_control (
             state      <= CLEANUP;
             done_event <= 1'b1;
           end else begin
-            cycles <= cycles + 32'd1;
+            count <= count + 32'd1;
           end
         end
         default: begin
           if (finish) begin
-            state <= IDLE;
+            state  <= IDLE;
+            cycles <= count;
           end
         end
       endcase

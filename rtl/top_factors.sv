@@ -89,6 +89,7 @@ module top_factors (
   logic        hold_move;
   logic        take_factor;
   logic        closing;
+  logic        emit;
   logic        skid_valid;
 
   always_comb begin
@@ -107,10 +108,12 @@ module top_factors (
   assign out_free    = !skid_valid;
 
   // The newest factor waits in the hold register until a successor or the
-  // last end marker shows whether it closes the factorization.
+  // last end marker shows whether it closes the factorization. With the hold
+  // register empty, the last end marker sends a beat of zeros with fac_last.
   assign take_factor = found && !chosen_end && (!hold_valid || out_free);
-  assign closing     = all_ended && (!hold_valid || out_free);
+  assign closing     = all_ended && out_free;
   assign hold_move   = hold_valid && out_free && (take_factor || all_ended);
+  assign emit        = hold_move || closing;
 
   for (genvar l = 0; l < 4; l++) begin : g_pop
     assign lane_pop[l] = found && (chosen == l) && (chosen_end || take_factor);
@@ -158,7 +161,7 @@ module top_factors (
   logic [127:0] next_data;
 
   assign out_open  = !fac_valid || fac_ready;
-  assign next_data = {41'd0, hold_entry[84], hold_entry[83:75], hold_lane, hold_entry[74:0]};
+  assign next_data = hold_valid ? {41'd0, hold_entry[84], hold_entry[83:75], hold_lane, hold_entry[74:0]} : 128'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !early_n) begin
@@ -167,12 +170,12 @@ module top_factors (
       skid_valid <= 1'b0;
       skid_last  <= 1'b0;
     end else if (out_open) begin
-      fac_valid  <= skid_valid || hold_move;
-      fac_last   <= skid_valid ? skid_last : (hold_move && all_ended);
+      fac_valid  <= skid_valid || emit;
+      fac_last   <= skid_valid ? skid_last : closing;
       skid_valid <= 1'b0;
-    end else if (hold_move) begin
+    end else if (emit) begin
       skid_valid <= 1'b1;
-      skid_last  <= all_ended;
+      skid_last  <= closing;
     end
   end
 
@@ -183,17 +186,16 @@ module top_factors (
   end
 
   always_ff @(posedge clk) begin
-    if (!out_open && hold_move) begin
+    if (!out_open && emit) begin
       skid_data <= next_data;
     end
   end
 
-  // A factorization without factors ends with its last end marker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_end <= 1'b0;
     end else begin
-      run_end <= (fac_valid && fac_ready && fac_last) || (closing && !hold_valid);
+      run_end <= fac_valid && fac_ready && fac_last;
     end
   end
 

@@ -45,6 +45,8 @@ module top_pivot (
   logic [63:0]      pivot_value;
   logic             start;
   logic             recip_busy;
+  logic             recip_ready;
+  logic             recip_finishing;
   logic             recip_done;
   logic [63:0]      recip_result;
   logic [2:0]       output_count;
@@ -84,9 +86,10 @@ module top_pivot (
 
   assign pivot_value = input_head[head_lane];
 
-  // One reciprocal in flight, and never more results than the queue can hold
-  assign output_room = ({1'b0, output_count} + {3'd0, recip_done}) < 4'd4;
-  assign start       = !order_empty && !input_empty[head_lane] && !recip_busy &&
+  // Never more results than the queue can hold, counting the one that the
+  // reciprocal unit finishes in the cycle of a start
+  assign output_room = ({1'b0, output_count} + {3'd0, recip_done} + {3'd0, recip_finishing}) < 4'd4;
+  assign start       = !order_empty && !input_empty[head_lane] && recip_ready &&
                        output_room && !magnitude_full;
 
   always_ff @(posedge clk) begin
@@ -98,13 +101,15 @@ module top_pivot (
   end
 
   top_recip u_recip (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .start   (start),
-    .divisor (pivot_value),
-    .busy    (recip_busy),
-    .done    (recip_done),
-    .result  (recip_result)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (start),
+    .divisor   (pivot_value),
+    .busy      (recip_busy),
+    .ready     (recip_ready),
+    .finishing (recip_finishing),
+    .done      (recip_done),
+    .result    (recip_result)
   );
 
   // ---------------------------------------------------------------------------

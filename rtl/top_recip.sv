@@ -8,6 +8,8 @@ module top_recip (
   input  logic        start,
   input  logic [63:0] divisor,
   output logic        busy,
+  output logic        ready,
+  output logic        finishing,
   output logic        done,
   output logic [63:0] result
 );
@@ -171,7 +173,13 @@ module top_recip (
 
   assign round_up = round_bit && (rem_nonzero || mantissa[0]);
 
-  // Sequencing
+  // Sequencing. The next pivot is taken in the rounding cycle, so pivots start 20 cycles
+  // apart. A special value still waits for IDLE, because its result would
+  // meet the rounded one in the result register.
+  assign busy      = (state != IDLE);
+  assign finishing = (state == ROUND);
+  assign ready     = (state == IDLE) || (finishing && !special);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -200,63 +208,70 @@ module top_recip (
           state <= ROUND;
         end
         default: begin
-          state <= IDLE;
-          done  <= 1'b1;
+          done <= 1'b1;
+          step <= 5'd0;
+          state <= start ? ITERATE : IDLE;
         end
       endcase
     end
   end
 
-  assign busy = (state != IDLE);
-
   // Datapath
+  logic load;
+
+  assign load = (state == IDLE) || (finishing && start);
+
   always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
-        sign           <= in_sign;
-        exponent_low   <= 12'd2045 - {1'b0, in_exponent};
-        exponent_high  <= 12'd2046 - {1'b0, in_exponent};
-        divisor_fixed  <= {3'b000, 1'b1, in_fraction};
-        rem_sum        <= {4'b0001, 52'd0};
-        rem_carry      <= '0;
-        quotient       <= '0;
-        quotient_minus <= '1;
-        result         <= special_result;
-      end
-      ITERATE: begin
-        rem_sum        <= sum_step[RADIX];
-        rem_carry      <= carry_step[RADIX];
-        quotient       <= q_step[RADIX];
-        quotient_minus <= qm_step[RADIX];
-      end
-      RESOLVE: begin
-        rem_nonzero    <= rem_negative ? !rem_zero_corrected : !rem_zero;
-        mantissa       <= rem_negative ? plain_qm : plain_q;
-        mantissa_next  <= rem_negative ? incremented_qm : incremented_q;
-        round_bit      <= rem_negative ? quotient_minus[0] : quotient[0];
-      end
-      default: begin
-        if (!round_up) begin
-          if (exponent_low[11] || exponent_low == 12'd0) begin
-            result <= {sign, 63'd0};
-          end else begin
-            result <= {sign, exponent_low[10:0], mantissa[51:0]};
-          end
-        end else if (mantissa_next[53]) begin
-          if (exponent_high[11] || exponent_high == 12'd0) begin
-            result <= {sign, 63'd0};
-          end else begin
-            result <= {sign, exponent_high[10:0], 52'd0};
-          end
+    if (load) begin
+      sign           <= in_sign;
+      exponent_low   <= 12'd2045 - {1'b0, in_exponent};
+      exponent_high  <= 12'd2046 - {1'b0, in_exponent};
+      divisor_fixed  <= {3'b000, 1'b1, in_fraction};
+      rem_sum        <= {4'b0001, 52'd0};
+      rem_carry      <= '0;
+      quotient       <= '0;
+      quotient_minus <= '1;
+    end else if (state == ITERATE) begin
+      rem_sum        <= sum_step[RADIX];
+      rem_carry      <= carry_step[RADIX];
+      quotient       <= q_step[RADIX];
+      quotient_minus <= qm_step[RADIX];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RESOLVE) begin
+      rem_nonzero    <= rem_negative ? !rem_zero_corrected : !rem_zero;
+      mantissa       <= rem_negative ? plain_qm : plain_q;
+      mantissa_next  <= rem_negative ? incremented_qm : incremented_q;
+      round_bit      <= rem_negative ? quotient_minus[0] : quotient[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      result <= special_result;
+    end else if (finishing) begin
+      if (!round_up) begin
+        if (exponent_low[11] || exponent_low == 12'd0) begin
+          result <= {sign, 63'd0};
         end else begin
-          if (exponent_low[11] || exponent_low == 12'd0) begin
-            result <= {sign, 63'd0};
-          end else begin
-            result <= {sign, exponent_low[10:0], mantissa_next[51:0]};
-          end
+          result <= {sign, exponent_low[10:0], mantissa[51:0]};
+        end
+      end else if (mantissa_next[53]) begin
+        if (exponent_high[11] || exponent_high == 12'd0) begin
+          result <= {sign, 63'd0};
+        end else begin
+          result <= {sign, exponent_high[10:0], 52'd0};
+        end
+      end else begin
+        if (exponent_low[11] || exponent_low == 12'd0) begin
+          result <= {sign, 63'd0};
+        end else begin
+          result <= {sign, exponent_low[10:0], mantissa_next[51:0]};
         end
       end
-    endcase
+    end
   end
 
 endmodule

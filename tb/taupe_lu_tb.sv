@@ -70,6 +70,15 @@ module taupe_lu_tb;
   // BUSY ends within 8 cycles of the last factor, or 100 after a halt
   localparam int HALT_IDLE_EDGES = 100;
 
+  // fac_ready is held low this long over the empty closing beat
+  localparam int CLOSE_HOLD_EDGES = 200;
+
+  // Diagonal matrices for the pivot throughput
+  localparam int DIAGONAL_SHORT  = 40;
+  localparam int DIAGONAL_LONG   = 120;
+  localparam int PIVOT_LAG       = 3;
+  localparam int RECIP_CYCLES    = 20;
+
   localparam int OKAY        = 0;
   localparam int SLVERR      = 2;
   localparam int NO_RESPONSE = -1;
@@ -419,8 +428,8 @@ module taupe_lu_tb;
         fail($sformatf("AXI output moved at clk edge %0d, which is no edge of the AXI clock", edge_count));
       if (shift_clocking && !functional_edge(edge_count) && !shift_start(edge_count - LAST_PHASE_EDGE) && scan_before != scan_out_s)
         fail($sformatf("scan_out moved at clk edge %0d, which is no rising edge of clk_shift3", edge_count));
-      if (no_factors && !shift_clocking && fac_valid_s)
-        fail("factor beat from a program without factors");
+      if (no_factors && !shift_clocking && fac_valid_s && (!fac_last_s || fac_data_s != 0))
+        fail($sformatf("factor beat from a program without factors (fac_last %0d data %h)", fac_last_s, fac_data_s));
 
       -> clk_tick;
       if (axi_clocked)
@@ -629,6 +638,14 @@ module taupe_lu_tb;
       end
       return;
     end
+    // A factorization without factors is closed by one empty beat
+    if (sb_expected == 0) begin
+      if (!fac_last_s || fac_data_s != 0)
+        fail($sformatf("beat of a factorization without factors: fac_last %0d data %h, expected fac_last 1 and zero data",
+                       fac_last_s, fac_data_s));
+      close_scoreboard();
+      return;
+    end
     if (!expected[lane][entry])
       fail($sformatf("unexpected factor lane %0d entry %0d column %0d kind %0d value %h", lane, entry, column, kind, value));
     if (seen[lane][entry])
@@ -652,16 +669,19 @@ module taupe_lu_tb;
     sb_count++;
     if (fac_last_s != (sb_count == sb_expected))
       fail($sformatf("fac_last %0d on factor %0d of %0d", fac_last_s, sb_count, sb_expected));
-    if (fac_last_s) begin
-      sb_mode       = SB_IDLE;
-      sb_done       = 1;
-      fac_last_edge = edge_count;
-      busy_known    = 0;
-      idle_known    = 1;
-      // After a halt the pivot unit first finishes the reciprocals it holds
-      idle_from     = edge_count + (sb_halted ? HALT_IDLE_EDGES : 8);
-    end
+    if (fac_last_s)
+      close_scoreboard();
   endtask
+
+  function automatic void close_scoreboard();
+    sb_mode       = SB_IDLE;
+    sb_done       = 1;
+    fac_last_edge = edge_count;
+    busy_known    = 0;
+    idle_known    = 1;
+    // After a halt the pivot unit first finishes the reciprocals it holds
+    idle_from     = edge_count + (sb_halted ? HALT_IDLE_EDGES : 8);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Tick alignment
@@ -939,6 +959,16 @@ module taupe_lu_tb;
     return with_parity(30'({3'(OP_UPDATE), 1'($urandom), 9'($urandom), 2'($urandom), 7'($urandom), 8'h00}), index);
   endfunction
 
+  function automatic logic [29:0] op_body(input int opcode, input int bank, input int column,
+                                          input int lane = 0, input int slot = 0);
+    return {3'(opcode), 1'(bank), 9'(column), 2'(lane), 7'(slot), 8'h00};
+  endfunction
+
+  task automatic append_op(input logic [29:0] body);
+    ops[op_count] = with_parity(body, op_count);
+    op_count++;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Case loading
   // ---------------------------------------------------------------------------
@@ -958,8 +988,6 @@ module taupe_lu_tb;
   task automatic load_case(input string name);
     int count;
     int lane;
-    int max_entry;
-    int last_used;
     loaded_case = name;
 
     need_file(case_file(name, "meta.hex"));
@@ -1013,26 +1041,7 @@ module taupe_lu_tb;
     if (count != int'(meta[6]))
       fail($sformatf("case %s: %0d expected factors against %0d in meta", name, count, meta[6]));
 
-    // pattern words in use
-    for (lane = 0; lane < 4; lane++) begin
-      max_entry = 0;
-      for (int column = 0; column < int'(meta[4]); column++) begin
-        logic [31:0] half;
-        half = column_half(lane, column);
-        if (int'(half[10:0]) + int'(half[18:11]) + int'(half[26:19]) > max_entry)
-          max_entry = int'(half[10:0]) + int'(half[18:11]) + int'(half[26:19]);
-      end
-      pattern_words[lane][0] = (max_entry + 7) / 8;
-      pattern_words[lane][1] = (int'(meta[4]) + 1) / 2;
-      for (int ram = 0; ram < 2; ram++) begin
-        last_used = 0;
-        for (int w = 0; w < 256; w++)
-          if (pattern[lane][ram][w] != 0)
-            last_used = w + 1;
-        if (last_used > pattern_words[lane][ram])
-          pattern_words[lane][ram] = last_used;
-      end
-    end
+    count_pattern_words();
 
     handover_gap = int'(meta[11]);
     case_halt    = op_count;
@@ -1051,6 +1060,31 @@ module taupe_lu_tb;
       fail($sformatf("case %s: re-pivot column %h against status %h", name, meta[3], meta[8]));
     $display("case %s: %0d operations, %0d beats, order %0d, %0d nonzeros, %0d factors, %0d multiply-subtracts",
              name, op_count, beat_count, meta[4], meta[5], meta[6], meta[2]);
+  endtask
+
+  // Pattern words in use, from the column tables of meta[4] columns
+  task automatic count_pattern_words();
+    int max_entry;
+    int last_used;
+    for (int lane = 0; lane < 4; lane++) begin
+      max_entry = 0;
+      for (int column = 0; column < int'(meta[4]); column++) begin
+        logic [31:0] half;
+        half = column_half(lane, column);
+        if (int'(half[10:0]) + int'(half[18:11]) + int'(half[26:19]) > max_entry)
+          max_entry = int'(half[10:0]) + int'(half[18:11]) + int'(half[26:19]);
+      end
+      pattern_words[lane][0] = (max_entry + 7) / 8;
+      pattern_words[lane][1] = (int'(meta[4]) + 1) / 2;
+      for (int ram = 0; ram < 2; ram++) begin
+        last_used = 0;
+        for (int w = 0; w < 256; w++)
+          if (pattern[lane][ram][w] != 0)
+            last_used = w + 1;
+        if (last_used > pattern_words[lane][ram])
+          pattern_words[lane][ram] = last_used;
+      end
+    end
   endtask
 
   // Rank of every factor in its lane's output order: drains give the U part
@@ -1095,6 +1129,75 @@ module taupe_lu_tb;
         expected[lane][e] = source_op[lane][e] >= 0 && source_op[lane][e] < halt;
         sb_expected += int'(expected[lane][e]);
       end
+  endtask
+
+  // Diagonal matrix with row i in lane i % 4 at slot i / 4. Column j is
+  // gathered, pivoted and drained on bank j % 2, and its scale follows the
+  // drain of column j + PIVOT_LAG, so at most PIVOT_LAG + 1 pivots wait for
+  // their scales, within PIVOT_LIMIT. L is the identity, so every factor is
+  // a drained diagonal value. No diagonal is a power of two, because the
+  // reciprocal unit may take a short path for those.
+  task automatic diagonal_case(input int order);
+    int count [0:3];
+    loaded_case = $sformatf("diagonal_%0d", order);
+    for (int i = 0; i < 16; i++)
+      meta[i] = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      count[lane] = 0;
+      for (int ram = 0; ram < 2; ram++)
+        for (int w = 0; w < 256; w++)
+          pattern[lane][ram][w] = '0;
+      for (int e = 0; e < ENTRIES_LANE; e++) begin
+        expect_value[lane][e] = '0;
+        expect_meta[lane][e]  = '0;
+      end
+    end
+
+    // pattern, values and factors
+    for (int column = 0; column < order; column++) begin
+      int          lane;
+      int          entry;
+      logic [63:0] value;
+      lane  = column % 4;
+      entry = count[lane];
+      for (int other = 0; other < 4; other++)
+        pattern[other][1][column / 2][32 * (column % 2) +: 32] = {5'd0, 8'd0, 8'(other == lane), 11'(count[other])};
+      pattern[lane][0][entry / 8][8 * (entry % 8) +: 8] = 8'(column / 4);
+      value                     = $realtobits(real'(column) + 1.5);
+      beats[column]             = {51'd0, 2'(lane), 11'(entry), value};
+      expect_value[lane][entry] = value;
+      expect_meta[lane][entry]  = {1'b1, 1'b0, 21'd0, 9'(column)};
+      count[lane]++;
+    end
+
+    // program
+    op_count = 0;
+    for (int column = 0; column < order + PIVOT_LAG; column++) begin
+      if (column < order) begin
+        append_op(op_body(OP_GATHER, column % 2, column));
+        append_op(op_body(OP_PIVOT, column % 2, column, column % 4, column / 4));
+        append_op(op_body(OP_DRAIN, column % 2, column));
+      end
+      if (column >= PIVOT_LAG)
+        append_op(op_body(OP_SCALE, 0, column - PIVOT_LAG));
+    end
+    append_op(op_body(OP_END, 0, 0));
+
+    meta[0]      = 32'(op_count);
+    meta[1]      = 32'(order);
+    meta[3]      = 32'hFFFF_FFFF;
+    meta[4]      = 32'(order);
+    meta[5]      = 32'(order);
+    meta[6]      = 32'(order);
+    meta[7]      = GROWTH_RESET;
+    meta[8]      = DONE;
+    beat_count   = order;
+    handover_gap = 0;
+    case_halt    = op_count;
+    count_pattern_words();
+    derive_order();
+    set_expected(case_halt);
+    $display("case %s: %0d operations, %0d beats, order %0d, %0d factors", loaded_case, op_count, beat_count, order, sb_expected);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1309,6 +1412,87 @@ module taupe_lu_tb;
     return fac_last_edge - val_last_edge;
   endfunction
 
+  // Polls STATUS while a stream without factors is open. DONE and a clear
+  // BUSY may only show once the closing beat has been taken. With hold set,
+  // the caller has put fac_ready low, and after hold cycles the beat must be
+  // waiting before fac_ready rises.
+  task automatic await_close(input string what, input int hold, output logic [31:0] status);
+    longint start_edge;
+    bit     holding;
+    int     polls;
+    start_edge = edge_count;
+    holding    = hold > 0;
+    polls      = 0;
+    while (polls < STATUS_POLLS) begin
+      read_ok(STATUS, status);
+      if (!sb_done && (status & (BUSY | DONE)) != BUSY)
+        fail($sformatf("%s: STATUS %h before the closing beat was taken", what, status & 32'h1F));
+      if (holding && edge_count - start_edge >= hold) begin
+        if (!fac_valid_s || !fac_last_s || fac_data_s != 0)
+          fail($sformatf("%s: no closing beat waiting after %0d cycles of fac_ready low (fac_valid %0d fac_last %0d data %h)",
+                         what, edge_count - start_edge, fac_valid_s, fac_last_s, fac_data_s));
+        fac_ready_pct = 100;
+        holding       = 0;
+      end
+      if (sb_done && (status & BUSY) == 0)
+        return;
+      if (!holding)
+        polls++;
+    end
+    fail($sformatf("%s: %0d STATUS polls without %s (STATUS %h)", what, STATUS_POLLS,
+                   sb_done ? "BUSY clearing" : "a closing beat", status & 32'h1F));
+  endtask
+
+  // A program that stops at operation 0 has no factor. Its start is left out
+  // of the bench's BUSY window, because STATUS is judged directly here.
+  task automatic empty_factorization(input string what, input logic [31:0] expected_status, input int hold = 0);
+    logic [31:0] status;
+    irq_enabled   = 0;
+    irq_low_known = 1;
+    idle_known    = 0;
+    auto_start    = 0;
+    fac_ready_pct = (hold > 0) ? 0 : 100;
+    write_ok(CTRL, ENABLE);
+    arm_scoreboard(0);
+    sb_halted     = (expected_status & (PERR | PROG_ERR)) != 0;
+    stream_matrix();
+    await_close(what, hold, status);
+    check_outcome(what, expected_status, 0, 0);
+  endtask
+
+  // CYCLES is read back to back while the loaded matrix is factored again.
+  // A read answered before the last factor returns the previous figure.
+  task automatic cycles_while_busy(input string what);
+    logic [31:0] previous;
+    logic [31:0] data;
+    longint      read_edge;
+    int          busy_reads;
+    read_ok(CYCLES, previous);
+    irq_enabled   = 1;
+    irq_low_known = (meta[8] & REPIVOT) == 0;
+    set_ctrl(ENABLE | IRQ_EN);
+    arm_scoreboard(case_halt);
+    busy_reads   = 0;
+    sb_last_edge = edge_count;
+    fork
+      stream_matrix();
+      while (!sb_done && edge_count - sb_last_edge <= 30000) begin
+        read_edge = edge_count;
+        read_ok(CYCLES, data);
+        if (!sb_done) begin
+          if (data != previous)
+            fail($sformatf("%s: CYCLES read %0d before the last factor, the previous figure is %0d", what, data, previous));
+          if (busy_known && read_edge >= busy_from)
+            busy_reads++;
+        end
+      end
+    join
+    if (busy_reads < 4)
+      fail($sformatf("%s: only %0d CYCLES reads fell inside the factorization", what, busy_reads));
+    wait_factorization(what);
+    check_outcome(what, meta[8], int'(meta[9]), 1);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -1506,6 +1690,9 @@ module taupe_lu_tb;
     load_case("stalled");
     program_case();
     factorize("stalled");
+
+    step = "CYCLES keeps the previous figure while BUSY";
+    cycles_while_busy("stalled again");
   endtask
 
   task automatic test_repivot();
@@ -1554,6 +1741,8 @@ module taupe_lu_tb;
   task automatic test_corner();
     logic [31:0] program_copy [0:OPS-1];
     int          copy_count;
+    logic [31:0] cycles_long;
+    logic [31:0] cycles_short;
     string       variants [4] = '{"growth_s6", "growth_s7", "growth_s8", "growth_s9"};
 
     step = "special values, reciprocal rounding and growth at shift 5";
@@ -1583,6 +1772,27 @@ module taupe_lu_tb;
       read_check(GROWTH_SHIFT, meta[7], "GROWTH_SHIFT", 32'h3F);
       factorize(variants[v]);
     end
+
+    // The short program shares the long one's pattern and leading
+    // operations, so only its tail is written.
+    step = "pivot throughput on diagonal matrices";
+    diagonal_case(DIAGONAL_LONG);
+    program_case();
+    factorize("diagonal, long");
+    read_ok(CYCLES, cycles_long);
+    for (int i = 0; i < op_count; i++)
+      program_copy[i] = ops[i];
+    diagonal_case(DIAGONAL_SHORT);
+    for (int i = 0; i < op_count; i++)
+      if (ops[i] != program_copy[i])
+        write_ok(op_address(i), ops[i]);
+    factorize("diagonal, short");
+    read_ok(CYCLES, cycles_short);
+    $display("pivot throughput: CYCLES %0d at order %0d, %0d at order %0d", cycles_short, DIAGONAL_SHORT, cycles_long, DIAGONAL_LONG);
+    if (cycles_long - cycles_short > (DIAGONAL_LONG - DIAGONAL_SHORT) * RECIP_CYCLES)
+      fail($sformatf("CYCLES %0d at order %0d and %0d at order %0d: %0d cycles for %0d more pivots, at most %0d allowed",
+                     cycles_short, DIAGONAL_SHORT, cycles_long, DIAGONAL_LONG, cycles_long - cycles_short,
+                     DIAGONAL_LONG - DIAGONAL_SHORT, (DIAGONAL_LONG - DIAGONAL_SHORT) * RECIP_CYCLES));
   endtask
 
   // Index of an operation at a column boundary, where every started column
@@ -1660,6 +1870,19 @@ module taupe_lu_tb;
     for (int i = halt; i < halt + 5; i++)
       write_ok(op_address(i), ops[i]);
     factorize("after the pivot limit");
+
+    step = "end at operation 0 closes the stream with one empty beat";
+    write_ok(op_address(0), with_parity(op_body(OP_END, 0, 0), 0));
+    empty_factorization("end at operation 0", DONE);
+
+    step = "parity fault at operation 0 closes the stream with one empty beat";
+    set_ctrl(PARITY_BYPASS);
+    write_ok(op_address(0), with_parity(op_body(OP_GATHER, 0, 0), 0) ^ 32'h8000_0000);
+    set_ctrl(0);
+    empty_factorization("parity fault at operation 0", DONE | PERR);
+
+    step = "empty closing beat held by fac_ready";
+    empty_factorization("parity fault at operation 0, fac_ready low", DONE | PERR, CLOSE_HOLD_EDGES);
   endtask
 
   // Writes five pivots of later columns from the boundary on.
@@ -2304,17 +2527,17 @@ module taupe_lu_tb;
   endtask
 
   // A program of the end operation alone, started by START. It passes every
-  // lane, which must send its end marker before DONE is set.
+  // lane, which must send its end marker, and it has no factor, so the
+  // stream closes with one empty beat before DONE is set.
   task automatic end_program(input string what);
     logic [31:0] status;
+    arm_scoreboard(0);
+    sb_halted  = 0;
+    idle_known = 0;
     set_ctrl(START);
-    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
-      read_ok(STATUS, status);
-      if ((status & BUSY) == 0)
-        break;
-    end
+    await_close(what, 0, status);
     if ((status & 32'h1F) != DONE)
-      fail($sformatf("%s: STATUS %h after %0d polls, expected DONE alone", what, status & 32'h1F, STATUS_POLLS));
+      fail($sformatf("%s: STATUS %h, expected DONE alone", what, status & 32'h1F));
     write_ok(STATUS, DONE);
     read_check(STATUS, 0, {what, ": STATUS after clearing"}, 32'h1F);
   endtask
