@@ -10,8 +10,6 @@ source /opt/signoff/sdc.tcl
 
 # Capture runs at speed with test_mode high.
 set_case_analysis 1 [get_ports test_mode]
-# Capture holds scan_en low.
-set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Clock clk
@@ -70,3 +68,16 @@ foreach ports [list $operation_out $crossbar_out $pivot_out $factor_out $status_
     set_output_delay {*}$outside -max 875 $ports
     set_output_delay {*}$outside -min 0   $ports
 }
+
+# -----------------------------------------------------------------------------
+# Mode switches
+# -----------------------------------------------------------------------------
+
+# scan_en moves only at a mode switch, where the test sequence holds clk low
+# for at least 2 ns after the top's clock select falls or scan_en rises. It
+# takes the top's budget and the next rising edge but one, and keeps its hold
+# check at the launching edge.
+set_input_delay {*}$outside -max 875 [get_ports scan_en]
+set_input_delay {*}$outside -min 0   [get_ports scan_en]
+set_multicycle_path 2 -setup -from [get_ports scan_en]
+set_multicycle_path 1 -hold  -from [get_ports scan_en]

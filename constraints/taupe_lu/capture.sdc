@@ -10,8 +10,6 @@ source /opt/signoff/sdc.tcl
 
 # Capture holds test_mode high.
 set_case_analysis 1 [get_ports test_mode]
-# Capture holds scan_en low.
-set_case_analysis 0 [get_ports scan_en]
 
 # The leading * takes in the copy of a partition's clock mux that the tree
 # builder makes to drive the partition apart from its lockup latches.
@@ -20,11 +18,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_pins {*u_clock_core.u_mux/B2 *u_clock_axi.u_mux/B2 *g_part_clock*.u_clock_part.u_mux/B2}]
 # The select's inverse on the other side of each clock mux.
 set_case_analysis 1 [get_pins {*u_clock_core.u_mux/A2 *u_clock_axi.u_mux/A2 *g_part_clock*.u_clock_part.u_mux/A2}]
-# The same clear select holds the scan enable gate's select input low, so
-# the scan enable is low at every flop. Its fall at the shift-to-capture
-# switch, a half cycle from the select register, is left to the test
-# sequence (specification, test section), since T15 read it at 1.48 ns.
-set_case_analysis 0 [get_pins {u_scan_enable.u_gate/A2}]
 
 # -----------------------------------------------------------------------------
 # Clocks clk and clk_axi
@@ -38,6 +31,13 @@ create_clock -name clk_axi -period 2500 -waveform {0 1250} [get_ports s_axi_aclk
 
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
+
+# The clk and s_axi_aclk pins may arrive up to 100 ps apart either way, so
+# the paths between the two clocks carry that offset beside their own.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -setup 138
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -setup 138
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -hold 110
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -hold 110
 
 # -----------------------------------------------------------------------------
 # Derates
@@ -93,6 +93,30 @@ set_input_delay  {*}$core -max 625 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 625 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
+
+# -----------------------------------------------------------------------------
+# Mode switches
+# -----------------------------------------------------------------------------
+
+# The clock select falls at a falling edge of clk, and the test sequence then
+# holds clk low for at least 2 ns before the first capture edge. Its paths to
+# the scan enables take the next rising edge but one, 1.875 ns, and keep
+# their hold check at the edge before the launch.
+set_multicycle_path 2 -setup -from [get_cells {u_phase.select_q*}]
+set_multicycle_path 1 -hold  -from [get_cells {u_phase.select_q*}]
+
+# scan_en rises at the capture-to-shift switch with clk stopped low, and the
+# test sequence starts clk no earlier than 3 ns later. It is bounded like an
+# asynchronous input by that wait, without the tree's latency.
+set_input_delay -clock clk 0 [get_ports scan_en]
+set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en]
+# scan_en changes only with clk stopped low, so it takes no hold check.
+set_false_path -hold -from [get_ports scan_en]
+
+# scan_out is gated by the scan enable and is sampled once a shift period,
+# 10 ns, so its setup gets four cycles.
+set_multicycle_path 4 -setup -to [get_ports {scan_out[*]}]
+set_multicycle_path 3 -hold -end -to [get_ports {scan_out[*]}]
 
 # -----------------------------------------------------------------------------
 # Resets

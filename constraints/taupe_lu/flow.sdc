@@ -17,6 +17,13 @@ create_clock -name clk_axi -period 2500 -waveform {0 1250} [get_ports s_axi_aclk
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# The clk and s_axi_aclk pins may arrive up to 100 ps apart either way, so
+# the paths between the two clocks carry that offset beside their own.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -setup 138
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -setup 138
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -hold 110
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -hold 110
+
 # -----------------------------------------------------------------------------
 # Derates
 # -----------------------------------------------------------------------------
@@ -99,15 +106,14 @@ set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
 
 # test_mode and scan_en change only with the clocks stopped, so their setup
-# gets four cycles, which keeps their fanout out of repair. Shift paths
-# still see hold.
+# gets four cycles, which keeps their fanout out of repair. They take no hold
+# check: with the clk to clk_axi offset, hold repair put a chain of 25
+# buffers into the scan enable's trunk at global route.
 set_multicycle_path 4 -setup -from [get_ports {test_mode scan_en}]
-# Hold stays at the launching edge. It counts in the capturing clock, as the
-# setup does, or clk_axi endpoints get a 3.75 ns hold requirement.
-set_multicycle_path 3 -hold -end -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]
 
-# The clock select moves on a falling edge only while the generator is idle
-# or every phase is low, and the mode constraints hold it constant. Its
-# half-cycle paths to the 6,500 scan enables are not repaired here. The scan
-# shift simulation counts every clock's edges through both switches.
-set_false_path -setup -from [get_cells {u_phase.select_q*}]
+# The clock select falls at a falling edge of clk, and the test sequence then
+# holds clk low for at least 2 ns before the first capture edge. Its paths to
+# the scan enables take the next rising edge but one, as in capture.
+set_multicycle_path 2 -setup -from [get_cells {u_phase.select_q*}]
+set_multicycle_path 1 -hold  -from [get_cells {u_phase.select_q*}]

@@ -34,6 +34,13 @@ create_clock -name clk_axi -period 2500 -waveform {0 1250} [get_ports s_axi_aclk
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# The clk and s_axi_aclk pins may arrive up to 100 ps apart either way, so
+# the paths between the two clocks carry that offset beside their own.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -setup 138
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -setup 138
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -hold 110
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -hold 110
+
 # -----------------------------------------------------------------------------
 # Derates
 # -----------------------------------------------------------------------------

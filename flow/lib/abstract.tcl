@@ -22,6 +22,10 @@ read_sdc [dict get $mode_sdc func]
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
+# The view keeps the scan enable's checks, which the top times at the mode
+# switches.
+unset_case_analysis [get_ports scan_en]
+
 # Input transitions
 # The model's input checks are scalars at one transition. Setup checks are
 # built at the transition each data input then demands as max_transition,

@@ -377,6 +377,27 @@ module scan_shift_tb;
     $display("ERROR session %0d: %s", session_number, text);
   endtask
 
+  // Tester waits at the mode switches, which the capture constraints take
+  // as their budgets: clk low for 2 ns after the select falls, and 3 ns from
+  // the rise of scan_en to the first clk edge
+  realtime select_fall   = -1.0e6;
+  realtime scan_en_rise  = -1.0e6;
+  bit      no_waits;
+
+  always @(negedge select) select_fall = $realtime;
+  always @(posedge scan_en) scan_en_rise = $realtime;
+
+  always @(posedge clk) begin
+    if ($realtime - select_fall < 2.0) begin
+      protocol_error($sformatf("clk rose %0.2f ns after the select fell, 2 ns at least expected",
+                               $realtime - select_fall));
+    end
+    if ($realtime - scan_en_rise < 3.0) begin
+      protocol_error($sformatf("clk rose %0.2f ns after scan_en rose, 3 ns at least expected",
+                               $realtime - scan_en_rise));
+    end
+  end
+
   // Capture to shift with clk stopped low and every phase low, a shift of
   // the given head edges, clk stopped low stop_offset cycles after the last
   // head edge, shift to capture, and clk run until the select has switched.
@@ -405,6 +426,9 @@ module scan_shift_tb;
     scan_en = 1'b1;
     #0.5;
     sampled = scan_out;
+    if (!no_waits) begin
+      #2.5;
+    end
     pulses  = 0;
     while (head_edges - start_edges < cycles) begin
       cycle();
@@ -428,6 +452,9 @@ module scan_shift_tb;
     end
     if (phases !== 4'd0) begin
       protocol_error($sformatf("phases %b after the select switched back", phases));
+    end
+    if (!no_waits) begin
+      #1;
     end
 
     $display("SESSION %0d stop offset %0d: %0d head edges (%0d on clk before the select), %0d clk cycles until the select switched back",
@@ -459,6 +486,8 @@ module scan_shift_tb;
 
   initial begin
     axi_divided = $test$plusargs("axi_divided");
+    // +no_waits drops the switch waits, so that their check is seen to fail
+    no_waits    = $test$plusargs("no_waits");
     for (int c = 0; c < CHAINS; c++) begin
       scan_in[c] = pattern_bit(c, 0);
     end
