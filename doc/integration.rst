@@ -100,8 +100,10 @@ Section 10. s_axi_aclk is clk divided by two and must rise with clk at the
 pins. The AXI4-Lite front end hands each access to the core through a
 request and acknowledge pair of registers. Because the pair is timed as a
 synchronous path, the chip must keep the two clocks related and set no clock
-group or false path between them. A phase offset between them at the pins
-is not covered by the constraints. In capture both clocks run at their
+group or false path between them. The two pins may arrive up to 100 ps apart
+either way. The constraints of every mode carry that offset as inter-clock
+uncertainty on the paths between the clocks, 138 ps for setup and 110 ps for
+hold in place of 38 ps and 10 ps. In capture both clocks run at their
 functional periods. In shift clk runs at 2.0 ns and s_axi_aclk is not used,
 because the clock mux u_clock_axi then gives the AXI4-Lite domain
 clk_shift0.
@@ -137,10 +139,16 @@ shift    1          1        clk 2,000 ps, clk_shift0 to clk_shift3 on
                              u_phase.g_phase[q].u_buffer.u_buffer/Y
 =======  =========  =======  ================================================
 
+In capture the constraints leave scan_en and the clock select free, so that
+both mode switches of Section 3.2 are timed to every scan flop. scan_en is
+bounded there by the tester's 3 ns wait, and the select's paths take the next
+rising clk edge but one.
+
 The partition views define clk at 1,250 ps, and in shift at 10,000 ps with
 6,000 ps high as the partition's phase. They set 875 ps each way at the
 partition's data ports, which the top takes for its own register and wire, and
-3,000 ps in shift. The shift view of taupe_lu disables the functional arc
+3,000 ps in shift. In capture scan_en takes the same 875 ps and the next
+rising edge but one. The shift view of taupe_lu disables the functional arc
 (A1 to Y) of each clock mux, because OpenSTA keeps that arc alive under a
 constant select. Every view sources ``/opt/signoff/sdc.tcl`` of the
 installed sign-off package for its port references, and a tool that reads
@@ -182,8 +190,7 @@ synchronizers and the phase generator stay plain. Every scan flop takes its
 enable from u_scan_enable.u_gate, which gives test_mode & (scan_en | shift
 select). In the routed lu_part each partition chain holds 802 or 803 scan
 flops (6,422 in all). On the placed top the top segment holds 812 a chain,
-so a top chain is about 4,020 flops long; the top's final lengths wait for
-its final netlist.
+so a top chain is about 4,020 flops long.
 
 3.2 Mode switching
 ------------------
@@ -202,11 +209,15 @@ at which the select switches. A testbench run with s_axi_aclk at half of
 clk found it high at the select-off edge, and the clk_axi mux then gave
 one more rising edge as scan_en fell. scan_en falls in the first clk cycle of the last shift
 period, and clk stops low at the falling edge at which the select clears,
-between 4 and 8 clk cycles later. Both switches were simulated by
-``scripts/scan_shift.sh`` on the placed top, where the top segment first
-took the raw scan_en and gained a capture when clk stopped 3 or 4 cycles
-after a phase-0 edge; it now takes the extended enable. The switches have
-not been simulated on a final top netlist.
+between 4 and 8 clk cycles later.
+
+The tester must wait at both switches, because the scan enable reaches
+about 32,000 flops through one tree. After the select falls, clk stays low
+for at least 2 ns before the first capture edge. After scan_en rises, clk
+stays low for at least 3 ns before its first edge. The capture constraints
+take both waits as budgets (Section 2.3), and ``scripts/scan_shift.sh``
+checks them in its sequence. The figures measured on the final layout are
+given in the README, section Open items.
 
 3.3 Scan definition
 -------------------
@@ -252,15 +263,15 @@ LEVEL.spef                     parasitics extracted by OpenROAD with the one
 LEVEL.lef                      abstract with the obstructions of Section 1.3
 LEVEL_ss.lib, LEVEL_tt.lib,    timing model by corner, written from the final
 LEVEL_ff.lib                   database and SPEF under the func constraints
-                               without the input driving cells
+                               with scan_en free and without the input
+                               driving cells, one corner a session
 LEVEL_func.sdc, _capture.sdc,  constraints by mode (Section 2.3)
 _shift.sdc
 LEVEL.scan.json, .scan.txt     scan definition (Section 3.3)
 =============================  ===============================================
 
-The Liberty views hold functional timing only. The views of lu_part are
-built from its routed database. taupe_lu has not reached the finish stage,
-so its views do not exist yet.
+The Liberty views hold functional timing and the checks of scan_en. The
+views of each level are built from its finished database.
 
 The SRAM and regfile macros (fakeram_256x64, fakeregfile_128x64 and
 fakeram7_256x256) come with a typical timing view only and no layout. The
@@ -272,21 +283,6 @@ Section 9) and DRC and LVS inside the macro outlines.
 5. Known limits
 ===============
 
-The block is not signed off. The open items of ``signoff/pending`` and the
-README are summarized below, with runs named as in the table of runs.
-
-==============  ==============================================================
-Item            State
-==============  ==============================================================
-Partition       Routed with a GDS and views. Its full sign-off run (S3) passed
-                all checks but static IR on VSS (0.604% against 0.6%).
-Top             Placed with its clock tree balanced to the partitions, but
-                its global routing does not converge, so it has no GDS and
-                no views.
-Update rate     1.126 on the workload against 3.2. The model caps the
-                planned lane at 2.879.
-Size            46,071 cells in lu_part and 35,764 in taupe_lu against 28,000
-                and 13,000 planned.
-Testbench       Coverage is above 99% at both levels. The top catches 22 of
-                30 mutants against 26.
-==============  ==============================================================
+The state of sign-off, with the open items, their figures and the runs that
+made them, is given once, in the README, sections Targets and results and
+Open items.

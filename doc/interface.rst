@@ -70,7 +70,7 @@ In functional mode test_mode and scan_en are 0 and scan_out is 0.
 Both streams follow the AXI4-Stream handshake. A beat moves at a rising clk
 edge at which valid and ready are both high. Once valid is high it stays high,
 with its data and last flag unchanged, until the beat is taken. Ready may
-change at any edge and does not depend on valid.
+change at any edge and never depends on valid in the same cycle.
 
 3.2 Values
 ----------
@@ -91,8 +91,8 @@ an earlier one. The beat with val_last ends the matrix. If CTRL.ENABLE is 1 a
 factorization then starts on the stored values. If it is 0 the values stay
 stored and a write of CTRL.START starts the factorization.
 
-While the core is idle and out of reset, val_ready is high except for single
-cycles taken by a pattern write (Section 6.2). While STATUS.BUSY is 1,
+While the core is idle and out of reset, val_ready is high except for at
+most one cycle after each pattern commit (Section 6.2). While STATUS.BUSY is 1,
 val_ready is low, so a matrix that arrives during a factorization waits until
 it ends.
 
@@ -115,9 +115,9 @@ Bits        Field    Meaning
 The order between lanes is free. Within a lane, factors leave in the order of
 the lane's operations, and the entries of one operation in increasing
 address. fac_last is high on the last beat of a factorization. A
-factorization that has no factor at all (a halt before the first drain) is
-closed by one beat with fac_last high and fac_data zero, which carries no
-factor.
+factorization that has no factor at all (an end-only program, or a halt
+before the first drain) is closed by one beat with fac_last high and fac_data
+zero, which carries no factor.
 
 fac_ready may be held low for any time. The lanes then stall, and no factor
 is lost or reordered. The stalled cycles are counted in CYCLES.
@@ -140,8 +140,8 @@ the order between them is free. A read of an address that a waiting write
 changes returns either the old or the new value. The latency of an access is
 not fixed, except that an access refused by the front end itself (a write
 whose wstrb is not 4'hF, an unmapped address or a pattern read) never reaches
-the core and has its SLVERR response valid one clk_axi cycle after its last
-address or data handshake.
+the core and raises its SLVERR response valid at the first clk_axi edge after
+its last address or data handshake.
 
 A write must have wstrb equal to 4'hF. Any other wstrb gives SLVERR and the
 write has no effect. The responses are listed below.
@@ -239,10 +239,14 @@ Bits     Field     Access  Set when
 [31:5]   reserved
 =======  ========  ======  ======================================================
 
-BUSY is set in the cycle of the start. DONE is set in the cycle in which the
-beat with fac_last is accepted. BUSY is cleared once that beat has been
-accepted, the pivot unit has finished every reciprocal it was given and every
-lane is idle. After an end operation this takes at most 8 cycles. After a
+BUSY is set in the cycle after the val_last beat is accepted or the START
+write takes effect. The factorization starts once every buffered value has
+reached its lane and no operation access is executing, two cycles after the
+val_last beat at the earliest. DONE is set in the cycle in which the beat with
+fac_last is accepted. BUSY is cleared once that beat has been accepted, the
+pivot unit has finished every reciprocal it was given and every lane is idle.
+After an end operation BUSY clears at most 8 cycles after the beat with
+fac_last is accepted. After a
 halt the pivot unit first finishes the reciprocals of the pivots already
 issued, and BUSY clears within 100 cycles of the last factor. A halted
 factorization also sets DONE. When hardware sets a bit in the same cycle as a
@@ -284,16 +288,16 @@ The remaining registers are listed below.
      - RO
      - 0
      - clk cycles of the last completed factorization, from the first issued
-       operation (the cycle after the start) to the cycle in which the last
-       factor is accepted, both counted, modulo 2^32
+       operation (the cycle after the start) to the cycle in which the beat
+       with fac_last is accepted, both counted, modulo 2^32
    * - ID (0xC018)
      - [31:0]
      - RO
      - 0x54A00001
      - block identifier
 
-CYCLES is written when a factorization ends, and a read while BUSY returns
-the previous figure. irq_repivot is a clk_axi register of STATUS.REPIVOT &
+CYCLES is written when BUSY clears at the end of a factorization, so a read
+while BUSY returns the previous figure. irq_repivot is a clk_axi register of STATUS.REPIVOT &
 CTRL.IRQ_EN and follows it at the first clk_axi edge after a change.
 
 6. Memory ranges
@@ -321,8 +325,9 @@ reset, so a half 1 written without a preceding half 0 commits with the last
 staged value.
 
 A commit uses the load path of the lanes, which value beats also use. The
-commit takes the path for one cycle, val_ready is low in that cycle, and the
-value beat of that cycle waits one cycle. Both complete.
+commit takes the load path for one cycle, so a value beat waiting for it is
+held one cycle longer, and val_ready can be low for the next cycle while beats
+arrive. With no value beat waiting, val_ready stays high. Both complete.
 
 7. Resets
 =========
@@ -423,7 +428,7 @@ below.
      - SLVERR, rdata 0, because the sequencer owns the op SRAM
    * - access being executed when a factorization starts
      - completes first, and the first fetch waits for it
-   * - access reaching the core in or after the start cycle
+   * - access reaching the core in or after the cycle in which BUSY is set
      - sees BUSY
    * - register write while BUSY
      - takes effect. A GROWTH_SHIFT write applies to the columns judged after
@@ -467,7 +472,10 @@ test_mode, scan_en         in   1, 1           test controls, scan_en is the top
 scan_in                    in   8              chains
 scan_out                   out  8              chains (0 before stitching)
 op_valid                   in   1              operation broadcast, the same to all lanes
-op_data                    in   30             operation without parity
+op_data                    in   30             operation without parity. Bits [29:2] are
+                                               the same to all lanes, and bits [1:0], zero
+                                               in the encoding, carry the index of the
+                                               receiving lane
 op_credit                  out  1              pulse per operation removed from the queue
 ld_valid                   in   1              load write, only while the lane is idle
 ld_kind                    in   2              0 value, 1 slot word, 2 column-table word

@@ -191,6 +191,8 @@ The opcodes act in each lane as listed below.
      -
      - The sequencer halts with a program error.
 
+Bits [7:0] and the fields that an opcode does not list are ignored.
+
 The parity follows the single-fault memory scheme of the reference thesis on
 totally self-checking codes, Section 5.4, in which each stored word carries
 the sum modulo 2 of the parity of its data and the parity of its address. Let
@@ -378,10 +380,15 @@ performance model checks this bound on the workload.
 =============
 
 The pivot unit receives u(j,j) from the owning lane through a two-entry input
-queue. The reciprocal is a radix-16 digit recurrence as the starting design.
-Fourteen iterations give 56 quotient bits, which covers 53 bits with guard and
-round, and leave six of the 20 cycles for unpacking, special values, rounding
-and packing. Each result enters the reciprocal queue, which has PIVOT_LIMIT
+queue. The reciprocal is a radix-8 digit recurrence, three radix-2 SRT steps
+a cycle on a carry-save residual. The unit takes u(j,j) in its input cycle,
+and 18 iterations give 54 quotient bits, the 53 bits of the mantissa and the
+round bit. A resolve cycle then takes the sign and the zero test of the last
+residual, and a rounding cycle rounds to nearest even and packs the result,
+so the reciprocal takes the 20 cycles of Section 7.3. The next pivot is taken
+in the rounding cycle, so pivots start 20 cycles apart. Zero, subnormal,
+infinite, NaN and power-of-two pivots give their result in one cycle and are
+taken only when the unit is idle. Each result enters the reciprocal queue, which has PIVOT_LIMIT
 entries. The head of the queue is offered to all four lanes with pv_rx_valid
 and pv_rx_seq. Each lane takes the head at its scale, and the head is
 removed when all four lanes have taken it. A slow lane therefore always
@@ -399,7 +406,8 @@ let U be bits [62:0] of u(j,j). The monitor computes S = U + GROWTH_SHIFT *
 * S is below 2^63 and S < M. A sum of 2^63 or more gives no request.
 
 A request sets STATUS.REPIVOT and, if that bit was clear, records j in
-REPIVOT_COL. The factorization carries on.
+REPIVOT_COL. A request in the same cycle as a write that clears
+STATUS.REPIVOT records its column. The factorization carries on.
 
 The queues cannot deadlock. Program rule 5 places scale j ahead of pivot
 j + 4 in the operation order of each lane, so at most three earlier reciprocals
@@ -509,8 +517,9 @@ capture    1          0        clk, clk_axi at speed
 shift      1          1        partition q on clk_shift<q>, top on clk_shift0
 =========  =========  =======  =================================================
 
-The functional clocks pass through the same muxes as the shift clocks, so that
-all modes see one tree.
+In capture the block works as in func, except that the reset synchronizers
+are bypassed. The functional clocks pass through the same muxes as the shift
+clocks, so that all modes see one tree.
 
 13. Scan
 ========
@@ -569,7 +578,7 @@ ends at R5. Both reset ports are held high through every shift. The test
 sequence switches modes as follows.
 
 1. Capture to shift. With clk stopped low after the capture, scan_en is
-   raised and clk runs at 2 ns. The synchronizer passes scan_en at the second
+   raised, and at least 3 ns later clk runs at 2 ns. The synchronizer passes scan_en at the second
    edge, the select turns on at the following falling edge, and clk_shift0
    rises at the third edge. The first two edges still reach the registers on
    clk with the scan enable high, so they are the first two shift cycles of
@@ -579,14 +588,27 @@ sequence switches modes as follows.
    period, after R0. The generator starts no period at R5, clk_shift3 falls at
    R6, and the select turns off at the falling edge after R6. The test
    sequence runs clk exactly to that falling edge and stops it low for at
-   least 2 ns. The select's fall reaches every flop's scan enable in that
-   time (1.48 ns at SS in the routed top T15), so the capture constraints
-   hold the select and the scan enable low. The next rising edge of clk is
-   the first capture edge.
+   least 2 ns. The next rising edge of clk is the first capture edge.
 
-Because the first two shift cycles of an unload run on clk, the capture
-constraints time the scan paths on clk as well. The scan shift test simulates
-both switches on the final netlist and checks the data through all chains.
+The scan enable reaches every scan flop of both levels through one tree,
+so the test sequence waits at both switches, as listed below. The capture
+constraints take the waits as budgets, and the figures measured at SS on the
+final layout are given in the README.
+
+=================  ===================================  ============================
+Switch             Tester wait                          Budget in capture
+=================  ===================================  ============================
+capture to shift   3 ns from scan_en high to clk rise   3 ns from scan_en, without
+                                                        clock latency
+shift to capture   2 ns of clk low after select falls   1.875 ns from the select's
+                                                        falling clk edge
+=================  ===================================  ============================
+
+The select's budget is the next rising edge but one after its falling edge,
+within the 2 ns that clk stays low. Because the first two shift cycles of an
+unload run on clk, the capture constraints time the scan paths on clk as
+well. The scan shift test simulates both switches on the final netlist, with
+both waits, and checks the data through all chains.
 
 14. Ports
 =========
@@ -715,7 +737,8 @@ M4 over it (Section 15.4).
 ------------------------------------
 
 The first synthesis at the slow corner (LVT and RVT, no SLVT) gives the
-sizes below. They replace the plan of Section 1. The partition is 65% over
+sizes below, from which the floorplan was sized. They replace the plan of
+Section 1, and the README gives the sizes of the current build. The partition is 65% over
 its plan. The multiply-subtract alone is about 17,400 cells, and the
 registered ports (480 input bits), the factor queue and the write buffer take
 most of the rest. The top is 2.8 times its plan, mostly in the queues whose
@@ -802,7 +825,10 @@ count of cycles is the CYCLES register of the interface specification,
 Section 5.3. The
 workload run prints ``FIGURE update_rate R`` and the banded run
 ``FIGURE banded_update_rate R``. The engine must reach 3.2 on the workload.
-Both figures are to be measured.
+Both figures are to be measured. They are the rates of the programs that
+the case generator writes, which breaks minimum-degree ties by the lower
+(x, y) of the node, deals rows to the lanes four at a time and schedules its
+own programs. Another valid program of the same matrix can give another rate.
 
 .. |workload_order| replace:: 445
 .. |workload_nonzeros| replace:: 8,065
