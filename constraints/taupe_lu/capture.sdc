@@ -100,11 +100,12 @@ set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]
 
 # The clock select falls at a falling edge of clk, and the test sequence then
 # holds clk low for at least 2 ns before the first capture edge. Its paths to
-# the scan enables on clk take the next rising edge but one, 1.875 ns, and
-# keep their hold check at the edge before the launch. Those on clk_axi get
-# the same 1.875 ns from its next rising edge without an exception.
-set_multicycle_path 2 -setup -from [get_cells {u_phase.select_q*}] -to [get_clocks clk]
-set_multicycle_path 1 -hold  -from [get_cells {u_phase.select_q*}] -to [get_clocks clk]
+# the scan enables take 1.875 ns from its falling edge and keep their hold
+# check at the edge before it. The setup multicycle counts in clk, so that
+# towards clk_axi registers it moves the launch back to the falling edge a
+# cycle before their edge, not past it.
+set_multicycle_path 2 -setup -start -from [get_cells {u_phase.select_q*}]
+set_multicycle_path 1 -hold  -start -from [get_cells {u_phase.select_q*}]
 
 # scan_en rises at the capture-to-shift switch with clk stopped low, and the
 # test sequence starts clk no earlier than 3 ns later. It is bounded like an

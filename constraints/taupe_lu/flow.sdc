@@ -114,6 +114,6 @@ set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # The clock select falls at a falling edge of clk, and the test sequence then
 # holds clk low for at least 2 ns before the first capture edge. Its paths to
-# the scan enables on clk take the next rising edge but one, as in capture.
-set_multicycle_path 2 -setup -from [get_cells {u_phase.select_q*}] -to [get_clocks clk]
-set_multicycle_path 1 -hold  -from [get_cells {u_phase.select_q*}] -to [get_clocks clk]
+# the scan enables take 1.875 ns from its falling edge, as in capture.
+set_multicycle_path 2 -setup -start -from [get_cells {u_phase.select_q*}]
+set_multicycle_path 1 -hold  -start -from [get_cells {u_phase.select_q*}]
