@@ -104,3 +104,13 @@ allow.
 
 Both ``coverage`` rows of signoff/pending now fail the check, because
 nothing under them fails.
+
+6. Repaired RTL
+===============
+
+On the RTL and bench of 5694b71 the top reads 99.853% of lines (1,358 of
+1,360) and 99.835% of branches (604 of 605), with the same exclusions as
+before; the two lines and the branch not reached are at
+rtl/top_sequencer.sv:230. The partition reads 100% of lines and branches in
+the full sign-off run S11. The exclusion of top_recip still matches its
+four points after the rounding cycle became a branch of its own.

@@ -303,3 +303,23 @@ section 5; for each, reading the RTL found no input that changes an
 output. The check has a weakness: on the RTL, a fault that moves the factor
 port or returns other read data in the window turns the check off, with a
 note, rather than failing it.
+
+8. Runs on the repaired RTL
+===========================
+
+The RTL of 5694b71 mends the empty closing beat (top_factors), CYCLES while
+BUSY (top_control) and the pivot throughput (top_recip, top_pivot), and its
+bench adds a check for each. Both levels were mutated again with the
+default draw, as listed below.
+
+=========  ========================================  ===========  ===============
+Level      Run                                       All (of 30)  Control (of 20)
+=========  ========================================  ===========  ===============
+taupe_lu   ``--only lock,design,bench,mutants,``     27 caught    19 caught
+           ``coverage`` at 5694b71, 3 jobs, 754 s
+lu_part    full sign-off run S11 at e86a999          27 caught    15 caught
+=========  ========================================  ===========  ===============
+
+Each survivor is one already listed in sections 3 and 4 (lane_agen.sv:488,
+lane_fwd.sv:52, 82, 96 and 146, lane_wbuf.sv:83 and 120, mem_val.sv:13). No
+mutant in the repaired units survived.

@@ -68,6 +68,8 @@ T24   taupe_lu  place   d80f9fb     -94.1   -94.7     n/a      n/a       n/a    
 T25   taupe_lu  groute  f58cff9     -14.2   -15.2     +8.7     1,154     11      35,653
 T26   taupe_lu  route   3ef2d16     -13.9   -68.2     -37.5    1,154     15,416  35,653
 T26e  taupe_lu  eco1    3ef2d16     -22.0   -79.2     +8.5     n/a       0       35,653
+S11   lu_part   sign    e86a999     +17.8   0         +7.4     0         0       46,071
+T27   taupe_lu  groute  0a90237     +7.2    0         -20.8    1,195     n/a     36,409
 ====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
@@ -139,6 +141,11 @@ stage's extraction of it at SS, TT and FF before the first pass's repair
 (routing.rst, section 15). T26e is T26's first ECO pass, whose full route
 ended with no violation; its slack is the second pass's extraction of it
 at SS, TT and FF, before any step of that pass.
+S11 is the partition's full run on its make build from an empty folder,
+with scan_en timed in capture (signoff.rst, section 10). T27 is the make
+build of 0a90237 (the repaired RTL of 5694b71 and the constraints of the
+scan-enable switches and the pin offset) to global route, whose repaired
+slack over SS, TT and FF it gives (routing.rst, section 16).
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led

@@ -1,18 +1,19 @@
 name,figure,value
 lu_part,bench_banded_update_rate,0.842
-lu_part,bench_cycles,49993
-lu_part,bench_update_rate,1.126
+lu_part,bench_cycles,49783
+lu_part,bench_update_rate,1.131
 lu_part,cell_area_um2,6980.51
 lu_part,core_area_um2,26780.3
 lu_part,die_area_um2,27136.2
-lu_part,excepted_endpoints,0
-lu_part,exceptions,6
+lu_part,excepted_endpoints,12844
+lu_part,exceptions,7
 lu_part,hold_slack_ns,0.007407
+lu_part,multicycles,3
 lu_part,period_ns,1.25
-lu_part,power_mw,68.7443
+lu_part,power_mw,68.7469
 lu_part,setup_slack_ns,0.017795
 lu_part,synth_cells,46071
-lu_part,timed_endpoints,42114
+lu_part,timed_endpoints,48536
 lu_part,wire_length_um,415569
 taupe_lu,bench_banded_update_rate,0.842
 taupe_lu,bench_cycles,49993

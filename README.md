@@ -10,23 +10,22 @@ partition (`lu_part`, one lane with 12 SRAM macros) under a top level
 (`taupe_lu`: sequencer, pivot unit, crossbar, streams, AXI4-Lite, clock and
 test control, 4 operation SRAMs).
 
-The design is **not signed off**. The partition is routed, has a GDS and
-its hand-off views, and its full sign-off run ends in SIGNOFF PASS (runs S6
-to S10; S10, with 27 checks passed, on a make build from an empty build
-folder on a new machine). The top's latest full sign-off run is
-T22s, on the make build of 07fa706 (runs/signoff.rst, section 7): it passes
-routing, LVS, hold in every mode and corner, and the rest but these: setup
-(-76.1 ps on 9 endpoints, crossbar credit paths that cross partitions
-several times), 44 slews, one clock pin's slew (60.71 ps against 60 ps at
-TT), the ir check (a tool item, see Required tools) and the update rate;
-the project's skew script reads 146.4 ps against 100 ps. The ECO stage's
-second pass (3a6e0db, without its tree rebuild since 7d8868e) and the
-credit logic locked midway in the floorplan (f58cff9) aim at the setup and
-slew misses, and a clock balance on the extracted parasitics in that
-second pass (a29cbdb) at the skew. None of
-the three has reached a sign-off run yet: T26, which takes T25's global
-route on (runs/routing.rst, section 15), routed its ECO stage's first pass
-clean and was in its second when this session landed.
+The design is **not signed off**. The partition is routed, has a GDS and its
+hand-off views, and its full sign-off run ends in SIGNOFF PASS (S11, 27
+checks, on a make build from an empty build folder at e86a999;
+runs/signoff.rst, section 10). The top's RTL was repaired in 5694b71: a
+factorization without factors now closes the factor stream with an empty
+fac_last beat, CYCLES holds the previous figure while BUSY, and the
+reciprocal unit takes a pivot every 20 cycles, each with a bench check that
+fails on the RTL before. The top's constraints now time both scan-enable
+switches in capture and carry a 100 ps offset between the clk and s_axi_aclk
+pins in every mode (e86a999 to 0a90237). The top has not reached sign-off on
+this RTL: its make build of 0a90237 (T27; runs/routing.rst, section 16)
+reached global route at +7.2 ps setup (TNS 0) and -20.8 ps hold, and its
+route stage was running when this session landed. The top's latest full
+sign-off run is still T22s, on 07fa706, whose RTL and constraints precede
+these repairs (runs/signoff.rst, section 7): it missed setup by 76.1 ps, 44
+slews and one clock pin's slew, and the skew script read 146.4 ps.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -34,7 +33,8 @@ clean and was in its second when this session landed.
 
 Each figure below names the run that made it (runs/runs.rst and the
 records beside it) and its commit. S runs are `signoff run` on lu_part;
-S10 ran on the partition as make rebuilt it from an empty build folder.
+S10 and S11 ran on the partition as make rebuilt it from an empty build
+folder, S11 with the partition's scan_en timed in capture.
 S5 was run on the partition as rebuilt for T14. T21 is the top's make
 build of bf78f89; T21r is T21's routed database finished without the ECO
 stage, in a scratch worktree; T22 is the make build of 07fa706 from T21's
@@ -43,29 +43,31 @@ taken on by the flow of 3ef2d16.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps; taupe_lu -76.1 ps in func and capture on 9 endpoints, shift met (missed); flat -76.2 ps | S10 d80f9fb; T22 07fa706, sign-off run and scripts/flat_timing.sh |
-| Hold at SS and FF in every mode | lu_part +7.4 ps; taupe_lu met at SS, TT and FF in every mode (met); flat +3.2 ps at SS, -3.2 ps at FF on 3 scan-input paths (missed) | S10; T22 |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps (S11); taupe_lu -76.1 ps in func and capture on 9 endpoints, shift met (missed); flat -76.2 ps | S11 e86a999; T22 07fa706, sign-off run and scripts/flat_timing.sh |
+| Hold at SS and FF in every mode | lu_part +7.4 ps (S11); taupe_lu met at SS, TT and FF in every mode (met); flat +3.2 ps at SS, -3.2 ps at FF on 3 scan-input paths (missed) | S11; T22 |
 | Slew, capacitance, fanout | lu_part pass; taupe_lu 44 slew misses at SS, worst 431.5 ps against 320 ps (missed); clock slew 60.71 ps at one register pin at TT against 60 ps (missed) | S10; T22 |
-| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S10; T22 with S9 |
+| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S11; T22 with S9 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass (DRC on 58 of 288 windows); taupe_lu routing, LVS and DRC pass (DRC on 395 of 1,972 windows) | S10; T22 |
+| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass (DRC on 58 of 288 windows); taupe_lu routing, LVS and DRC pass (DRC on 395 of 1,972 windows) | S11; T22 |
 | Skew at most 100 ps in func and each shift phase | flat: clk 146.4 ps at SS and 138.4 ps at FF, clk_shift0 137.4 ps and 104.0 ps (missed), clk_shift1 to clk_shift3 40.5 ps (met); tree stage of T21: 89.1, 108.4 and 112.4 ps | scripts/clock_skew.sh on T22; runs/clock_trees.rst, sections 6 and 7 |
-| Update rate at least 3.2 on the workload | 1.126 (missed); model of the planned lane 1.600 | bench run test=workload; runs/model-rate.rst |
-| Banded matrix rate (reported) | 0.842 | bench run test=banded |
+| Scan-enable switches bounded to every scan flop (tester waits: 3 ns after scan_en rises, 2 ns of clk low after the select falls) | lu_part scan_en to its 6,422 scan enables in capture at SS: setup +1,105.1 ps, hold +106.3 ps; taupe_lu not yet measured on a routed layout (T27's global route, SS, estimated wires: the select to every scan enable +410.0 ps of 1.875 ns at u_part3/scan_en, +960.1 ps towards clk_axi registers; scan_en within its 3 ns by +1,699.8 ps) | probe on S11's final database; T27 |
+| clk to s_axi_aclk pin offset of 100 ps either way | carried as inter-clock uncertainty in func, capture and the flow; not yet measured on a routed top (T27's global route in func at SS: clk to clk_axi setup +23.2 ps, hold +44.0 ps; clk_axi to clk setup +28.5 ps, hold +191.4 ps; the flow's worst hold over SS, TT and FF is -20.8 ps on a scan path into u_axi.write_strobe[1]) | T27 |
+| Update rate at least 3.2 on the workload | 1.131 (missed); model of the planned lane 1.600 | bench run test=workload at 5694b71; runs/model-rate.rst |
+| Banded matrix rate (reported) | 0.842 | bench run test=banded at 5694b71 |
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
-| Top cells, planned 13,000 | 35,653 synthesized | T17 |
+| Top cells, planned 13,000 | 36,409 synthesized | T27 |
 | SLVT at most 32% of cells | 0% at each level and in all | scripts/slvt_share.py on the final netlists of S8 and T22 |
-| Mutants, 26 of 30 and 14 of 20 | lu_part 26 and 14 (met); taupe_lu 26 and 18 (met) | S7 sign-off run; mutants runs mut9/2 and mut9/3, 0fa793d; runs/mutants.rst |
-| Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | runs/coverage.rst, 012b727 |
-| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass with the mode switches, 161,618 bits | scripts/scan_shift.sh on the final netlists of S6 and T22 |
-| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S6 and T22 |
+| Mutants, 26 of 30 and 14 of 20 | lu_part 27 and 15 (met); taupe_lu 27 and 19 (met) | S11; function run at 5694b71; runs/mutants.rst, section 8 |
+| Coverage, 90% of lines and branches | lu_part 100% and 100%; taupe_lu 99.85% and 99.83% | S11; function run at 5694b71; runs/coverage.rst, section 6 |
+| Scan shift through every chain | lu_part pass, 14,010 bits; taupe_lu pass with the mode switches, 161,618 bits, and with the tester's switch waits on T27's placed netlist, 161,778 bits | scripts/scan_shift.sh on the final netlists of S11 and T22, and on T27's place stage |
+| No control output unknown after reset | lu_part and taupe_lu pass, 9 of 9 outputs each | scripts/reset_x.sh on the final netlists of S11 and T22 |
 
 ## Outlines and freeze
 
 RTL freeze is declared at commit 128a409, the last RTL change (scan_out
 gated by the scan enable, for a -673 ps functional path that no mode uses).
 From there an RTL change needs a reason from a report, a review or a failing
-test. One change has been made since. The core reset register is built in
+test. Two changes have been made since. The core reset register is built in
 eleven equal copies, one for each of the top's units and each partition,
 because the single register missed setup by 101.5 ps on its path across the
 routed top (run T14, runs/routing.rst, section 6). The reset timing at the
@@ -73,7 +75,12 @@ ports is unchanged, and the top's bench passed on it (12 runs). In shift
 mode, where the reset bypasses its synchronizer, the copies spread across
 the die made a path of -886.6 ps from rst_n (T15). The shift constraints
 now bound the resets by the inputs' 3 ns budget, since the test sequence
-holds them high through every shift, and T16r meets shift setup.
+holds them high through every shift, and T16r meets shift setup. The
+second change (5694b71) mends three defects found against the interface
+specification and the specification: the closing beat of a factorization
+without factors (top_factors), CYCLES while BUSY (top_control) and the
+pivot throughput (top_recip and top_pivot). The partition's RTL is
+unchanged by it.
 
 The frozen RTL gives these outlines. The partition's follows from 53%
 utilization at placement (`make lu_part-floorplan`, lines SIZE of its log);
@@ -146,35 +153,34 @@ of 2.25% (T21r).
 The design is not signed off. Every open check has a row in
 `signoff/pending`, and the main ones are these:
 
-* The top's latest full sign-off run is T22s (runs/signoff.rst, section
-  7), on the make build of 07fa706 (runs/routing.rst, section 12). It
-  leaves setup at -76.1 ps on 9 endpoints: the worst path,
-  u_crossbar.pending[13] to u_crossbar.tx_credit[3], crossed partitions
-  four times, one buffered wire of 103 to 217 ps each, because the
-  crossbar's credit logic lay in the channels beside each partition. 44
-  slews (worst 431.5 ps) and one clock pin's slew (60.71 ps against 60 ps
-  at TT) remain as well. Two changes aim at these and have no sign-off run
-  yet: the ECO stage's second pass (3a6e0db; its detailed route converged
-  by hand in T23, whose results were lost with the machine), and the
-  credit logic locked in the channel between u_part1 and u_part2 by the
-  floorplan (f58cff9; placed worst slack -2.3 ps against -94.1 ps, and
-  repaired global route -14.2 ps against T21's -46.0 ps, with 1,154
-  overflows against 767). T25, the make build of f58cff9, carries both;
-  its detailed route held between 10 and 16 shorts for 16 rounds. By the
-  first-round report of the same route (T26), the likely cause is one
-  net, net23331, whose global route ran on M2 through u_part0 (598 of
-  its 2,570 shorts); the ECO stage now moves the cells of such a net to
-  a free M6 row. T26 takes T25's global route on with a route stage of one round
-  (the ECO stage routes every net again) and ECO passes stamped apart;
-  its first pass's detailed route converged from 15,151 violations to 0
-  by round 10 in 131 min (runs/routing.rst, section 15), and reads setup
-  -22.0 ps and hold +8.5 ps on its own extraction (row T26e). The second
-  pass's tree rebuild (3a6e0db) took setup to -183.5 ps after repair on
-  that database and was removed (7d8868e); the second pass without it,
-  with the clock balance, ends its repair at -0.21 ps and was routing
-  when this session landed, so T26 has no final database yet. At 8 threads each full detailed route of the
-  top takes over two hours here, so the route stage and two ECO passes
-  do not fit in one session with a sign-off run after them.
+* The top has no sign-off run on the repaired RTL and constraints. T27,
+  the make build of 0a90237 from an empty build folder, reached global route at +7.2 ps setup (TNS 0), -20.8 ps hold on a scan
+  path into a clk_axi register (u_axi.write_strobe[1]/SI) and 1,195
+  overflows (row T27), and its route stage was running when this session
+  landed. If the build folder survives, `make build/taupe_lu/views.stamp`
+  goes on from there, then the sign-off run and the project's scripts.
+  Three earlier starts of the same build were stopped at the tree or
+  global-route stage, each on a fault in the new constraints that its
+  repair log showed (runs/routing.rst, section 16). At 8 threads here the
+  top takes about 1 h to global route, 1 h for the route stage and over
+  2 h for each of the ECO stage's two passes, so a build from an empty
+  folder and a sign-off run after it do not fit in one session. The
+  latest top sign-off run, T22s on 07fa706, left setup at -76.1 ps on 9
+  endpoints (crossbar credit paths that crossed partitions four times),
+  44 slews (worst 431.5 ps) and one clock pin's slew (60.71 ps against
+  60 ps at TT). The credit logic locked midway in the floorplan
+  (f58cff9), the ECO stage's second pass with its clock balance
+  (a29cbdb, 7d8868e) and the crossing step that moves a blocked net's
+  cells (3ef2d16) aim at these, and none has reached a sign-off run. T26,
+  on the RTL before 5694b71, routed its first ECO pass clean at -22.0 ps
+  setup and +8.5 ps hold (runs/routing.rst, section 15).
+* The capture constraints give scan_out four cycles of setup, as the flow
+  constraints did. In the two unload cycles that run on clk at 2 ns after
+  scan_en rises, the tester must strobe scan_out later than that budget
+  assumes, and no testbench assertion backs the exception.
+* The 100 ps pin offset adds 110 ps to the hold requirement of every scan
+  path between a clk and a clk_axi register. T27's tree stage inserted
+  3,604 hold buffers, within the 2,873 to 4,502 of the builds before it.
 * The ir check reads 4.2% against the top's 1.8% at the partitions'
   supply pins on T22 as on T17 to T21r, where its solver draws each
   partition's current at one node a strap (a grid study in
@@ -220,12 +226,13 @@ The design is not signed off. Every open check has a row in
   needs those stages anyway.
 * Both levels are far over their planned cell counts. The specification,
   Section 15.4, gives the corrected sizes.
-* The bench catches 26 of 30 mutants at the top (18 of 20 in control
-  logic) since its shift-window program check (runs/mutants.rst, section
-  7). That check turns itself off, with a note, where the window's ports
-  show shifted registers, as on a stitched netlist, so on the RTL a fault
-  that moves them in the window escapes it. The four survivors change no
-  output by the reasoning given in runs/mutants.rst, section 5.
+* The bench catches 27 of 30 mutants at the top (19 of 20 in control
+  logic) on the repaired RTL (runs/mutants.rst, section 8). Its
+  shift-window program check turns itself off, with a note, where the
+  window's ports show shifted registers, as on a stitched netlist, so on
+  the RTL a fault that moves them in the window escapes it. The
+  survivors change no output by the reasoning given in runs/mutants.rst,
+  sections 3 and 4.
 * s_axi_aclk must be low when the clock select switches, or the clk_axi
   mux adds an edge (integration notes, Section 3.2). The RTL
   relies on the tester for this.
@@ -249,8 +256,7 @@ The design is not signed off. Every open check has a row in
   specification's figures remain the project's targets (design review,
   DR-09), and the synthesized sizes are reported against them above.
 
-CI (`.ci/run`) on a clean clone of ffea45a with an empty HOME and the
-system's Python 3.13 passed, 7 passed and 0 failed, in 39.0 minutes, with
-the top's ECO stage running beside it on 8 of the 15 cores (the commits
-after ffea45a change only README and runs/); alone, on acf685a, it took
-16.9 minutes, most of it in the two mutation runs.
+CI (`.ci/run`) on a clean clone of 0a90237 with an empty HOME and the
+system's Python 3.13 passed, 7 passed and 0 failed, in 16.5 minutes, with
+the top's tree stage running beside it on 8 of the 15 cores (the commits
+after 0a90237 change only README and runs/).
