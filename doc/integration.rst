@@ -205,11 +205,11 @@ two clk edges then shift on the functional tree, so every unload begins with
 two shift cycles on clk. s_axi_aclk must pulse with clk for those two edges,
 or the AXI4-Lite registers of the top segment shift one bit less than the
 rest of their chain. s_axi_aclk must also be low at both falling clk edges
-at which the select switches. A testbench run with s_axi_aclk at half of
-clk found it high at the select-off edge, and the clk_axi mux then gave
-one more rising edge as scan_en fell. scan_en falls in the first clk cycle of the last shift
-period, and clk stops low at the falling edge at which the select clears,
-between 4 and 8 clk cycles later.
+at which the select switches. A testbench run with s_axi_aclk at half of clk
+found it high at the select-off edge, and the clk_axi mux then gave one more
+rising edge as scan_en fell. scan_en falls in the first clk cycle of the
+last shift period, and clk stops low at the falling edge at which the select
+clears, between 4 and 8 clk cycles later.
 
 The tester must wait at both switches, because the scan enable reaches
 about 32,000 flops through one tree. After the select falls, clk stays low

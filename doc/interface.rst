@@ -297,8 +297,9 @@ The remaining registers are listed below.
      - block identifier
 
 CYCLES is written when BUSY clears at the end of a factorization, so a read
-while BUSY returns the previous figure. irq_repivot is a clk_axi register of STATUS.REPIVOT &
-CTRL.IRQ_EN and follows it at the first clk_axi edge after a change.
+while BUSY returns the previous figure. irq_repivot is a clk_axi register of
+STATUS.REPIVOT & CTRL.IRQ_EN and follows it at the first clk_axi edge after
+a change.
 
 6. Memory ranges
 ================

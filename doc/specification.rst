@@ -380,19 +380,19 @@ performance model checks this bound on the workload.
 =============
 
 The pivot unit receives u(j,j) from the owning lane through a two-entry input
-queue. The reciprocal is a radix-8 digit recurrence, three radix-2 SRT steps
-a cycle on a carry-save residual. The unit takes u(j,j) in its input cycle,
-and 18 iterations give 54 quotient bits, the 53 bits of the mantissa and the
-round bit. A resolve cycle then takes the sign and the zero test of the last
-residual, and a rounding cycle rounds to nearest even and packs the result,
-so the reciprocal takes the 20 cycles of Section 7.3. The next pivot is taken
-in the rounding cycle, so pivots start 20 cycles apart. Zero, subnormal,
+queue. The reciprocal is a radix-8 digit recurrence, three radix-2 SRT steps a
+cycle on a carry-save residual. The unit takes u(j,j) in its input cycle, and
+18 iterations give 54 quotient bits, the 53 bits of the mantissa and the round
+bit. A resolve cycle then takes the sign and the zero test of the last
+residual, and a rounding cycle rounds to nearest even and packs the result, so
+the reciprocal takes the 20 cycles of Section 7.3. The next pivot is taken in
+the rounding cycle, so pivots start 20 cycles apart. Zero, subnormal,
 infinite, NaN and power-of-two pivots give their result in one cycle and are
-taken only when the unit is idle. Each result enters the reciprocal queue, which has PIVOT_LIMIT
-entries. The head of the queue is offered to all four lanes with pv_rx_valid
-and pv_rx_seq. Each lane takes the head at its scale, and the head is
-removed when all four lanes have taken it. A slow lane therefore always
-scales with the reciprocal of its column.
+taken only when the unit is idle. Each result enters the reciprocal queue,
+which has PIVOT_LIMIT entries. The head of the queue is offered to all four
+lanes with pv_rx_valid and pv_rx_seq. Each lane takes the head at its scale,
+and the head is removed when all four lanes have taken it. A slow lane
+therefore always scales with the reciprocal of its column.
 
 The growth monitor holds one queue of PIVOT_LIMIT column maxima per lane and
 a queue of pivots in the same order. Column j is judged when u(j,j) and the
