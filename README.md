@@ -21,11 +21,14 @@ fails on the RTL before. The top's constraints now time both scan-enable
 switches in capture and carry a 100 ps offset between the clk and s_axi_aclk
 pins in every mode (e86a999 to 0a90237). The top has not reached sign-off on
 this RTL: its make build of 0a90237 (T27; runs/routing.rst, section 16)
-reached global route at +7.2 ps setup (TNS 0) and -20.8 ps hold, and its
-route stage was running when this session landed. The top's latest full
-sign-off run is still T22s, on 07fa706, whose RTL and constraints precede
-these repairs (runs/signoff.rst, section 7): it missed setup by 76.1 ps, 44
-slews and one clock pin's slew, and the skew script read 146.4 ps.
+reached global route at +7.2 ps setup (TNS 0) and -20.8 ps hold. Its route
+stage of one round (T27d) read -137.2 ps and -52.0 ps on its own extraction,
+and the ECO stage's first pass repaired that to +16.6 ps and -28.3 ps on
+estimates for the changed nets; that pass's detailed route was running when
+this session landed. The top's latest full sign-off run is still T22s, on
+07fa706, whose RTL and constraints precede these repairs (runs/signoff.rst,
+section 7): it missed setup by 76.1 ps, 44 slews and one clock pin's slew,
+and the skew script read 146.4 ps.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -156,9 +159,13 @@ The design is not signed off. Every open check has a row in
 * The top has no sign-off run on the repaired RTL and constraints. T27,
   the make build of 0a90237 from an empty build folder, reached global route at +7.2 ps setup (TNS 0), -20.8 ps hold on a scan
   path into a clk_axi register (u_axi.write_strobe[1]/SI) and 1,195
-  overflows (row T27), and its route stage was running when this session
-  landed. If the build folder survives, `make build/taupe_lu/views.stamp`
-  goes on from there, then the sign-off run and the project's scripts.
+  overflows (row T27). Its route stage read -137.2 ps setup and -52.0 ps
+  hold on its extraction (row T27d), and the ECO stage's first pass
+  repaired that to +16.6 ps and -28.3 ps, leaving the same scan path into
+  u_axi.write_strobe[1], which the hold repair gives up on. That pass's
+  detailed route was running when this session landed. If the build
+  folder survives, `make build/taupe_lu/views.stamp` goes on from there,
+  then the sign-off run and the project's scripts.
   Three earlier starts of the same build were stopped at the tree or
   global-route stage, each on a fault in the new constraints that its
   repair log showed (runs/routing.rst, section 16). At 8 threads here the
