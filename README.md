@@ -168,10 +168,13 @@ The design is not signed off. Every open check has a row in
   then the sign-off run and the project's scripts.
   Three earlier starts of the same build were stopped at the tree or
   global-route stage, each on a fault in the new constraints that its
-  repair log showed (runs/routing.rst, section 16). At 8 threads here the
-  top takes about 1 h to global route, 1 h for the route stage and over
-  2 h for each of the ECO stage's two passes, so a build from an empty
-  folder and a sign-off run after it do not fit in one session. The
+  repair log showed (runs/routing.rst, section 16). At 8 threads, beside
+  the CI run and short probes, T27 took 22 min to global route
+  and 20.7 min for the route stage, and its first ECO pass's detailed
+  route took about 20 min a round in its first two rounds (T26's first
+  pass needed 11 rounds). Two ECO passes, the finish and a sign-off run
+  after them take longer than a session leaves once the build is
+  restarted. The
   latest top sign-off run, T22s on 07fa706, left setup at -76.1 ps on 9
   endpoints (crossbar credit paths that crossed partitions four times),
   44 slews (worst 431.5 ps) and one clock pin's slew (60.71 ps against
