@@ -269,4 +269,5 @@ The design is not signed off. Every open check has a row in
 CI (`.ci/run`) on a clean clone of 0a90237 with an empty HOME and the
 system's Python 3.13 passed, 7 passed and 0 failed, in 16.5 minutes, with
 the top's tree stage running beside it on 8 of the 15 cores (the commits
-after 0a90237 change only README and runs/).
+after 0a90237 change only README, runs/ and the line wrapping of the
+documents in doc/).
