@@ -23,12 +23,14 @@ pins in every mode (e86a999 to 0a90237). The top has not reached sign-off on
 this RTL: its make build of 0a90237 (T27; runs/routing.rst, section 16)
 reached global route at +7.2 ps setup (TNS 0) and -20.8 ps hold. Its route
 stage of one round (T27d) read -137.2 ps and -52.0 ps on its own extraction,
-and the ECO stage's first pass repaired that to +16.6 ps and -28.3 ps on
-estimates for the changed nets; that pass's detailed route was running when
-this session landed. The top's latest full sign-off run is still T22s, on
-07fa706, whose RTL and constraints precede these repairs (runs/signoff.rst,
-section 7): it missed setup by 76.1 ps, 44 slews and one clock pin's slew,
-and the skew script read 146.4 ps.
+and the ECO stage's first pass routed clean and read -20.5 ps setup and
+-25.6 ps hold on its own extraction (T27e). The second pass's clock balance
+and repair ended at +2.2 ps setup and -52.5 ps hold on one scan-input path,
+and its detailed route was running when this session landed. The top's
+latest full sign-off run is still T22s, on 07fa706, whose RTL and
+constraints precede these repairs (runs/signoff.rst, section 7): it missed
+setup by 76.1 ps, 44 slews and one clock pin's slew, and the skew script
+read 146.4 ps.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -161,20 +163,25 @@ The design is not signed off. Every open check has a row in
   path into a clk_axi register (u_axi.write_strobe[1]/SI) and 1,195
   overflows (row T27). Its route stage read -137.2 ps setup and -52.0 ps
   hold on its extraction (row T27d), and the ECO stage's first pass
-  repaired that to +16.6 ps and -28.3 ps, leaving the same scan path into
-  u_axi.write_strobe[1], which the hold repair gives up on. That pass's
-  detailed route was running when this session landed. If the build
-  folder survives, `make build/taupe_lu/views.stamp` goes on from there,
-  then the sign-off run and the project's scripts.
+  repaired that to +16.6 ps and -28.3 ps. Its detailed route converged to
+  no violation in 8 rounds (58.6 min for the pass), and that route reads
+  -20.5 ps setup and -25.6 ps hold (row T27e). The second pass balanced
+  the clock with 377 delay buffers and repaired to +2.2 ps setup and
+  -52.5 ps hold; its detailed route was running when this session landed.
+  The hold left is one path, scan_in[3] to u_axi.write_strobe[1]/SI, the
+  first flop of chain 3 and a clk_axi register, which carries the 110 ps
+  of the pin offset and which the hold repair gives up on (RSZ-0064); a
+  delay cell by insert_buffer is the next step. If the build folder
+  survives, `make build/taupe_lu/views.stamp` goes on from there, then
+  the sign-off run and the project's scripts.
   Three earlier starts of the same build were stopped at the tree or
   global-route stage, each on a fault in the new constraints that its
   repair log showed (runs/routing.rst, section 16). At 8 threads, beside
-  the CI run and short probes, T27 took 22 min to global route
-  and 20.7 min for the route stage, and its first ECO pass's detailed
-  route took about 20 min a round in its first two rounds (T26's first
-  pass needed 11 rounds). Two ECO passes, the finish and a sign-off run
-  after them take longer than a session leaves once the build is
-  restarted. The
+  the CI run and short probes, T27 took 22 min to global route,
+  20.7 min for the route stage and 58.6 min for the ECO stage's first
+  pass. With the second pass at about the same, the finish and a top
+  sign-off run of about 100 min, a build from an empty folder fits in
+  one session only when no stage has to be started again. The
   latest top sign-off run, T22s on 07fa706, left setup at -76.1 ps on 9
   endpoints (crossbar credit paths that crossed partitions four times),
   44 slews (worst 431.5 ps) and one clock pin's slew (60.71 ps against
