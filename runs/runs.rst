@@ -72,6 +72,7 @@ S11   lu_part   sign    e86a999     +17.8   0         +7.4     0         0      
 T27   taupe_lu  groute  0a90237     +7.2    0         -20.8    1,195     n/a     36,409
 T27d  taupe_lu  route   0a90237     -137.2  -819.6    -52.0    1,195     16,080  36,409
 T27e  taupe_lu  eco1    0a90237     -20.5   -21.6     -25.6    n/a       0       36,409
+T27t  taupe_lu  sign    0a90237     +1.0    0         -21.6    n/a       0       36,409
 ====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
@@ -151,7 +152,9 @@ slack over SS, TT and FF it gives (routing.rst, section 16). T27d is its
 route stage of one round, whose violations the DRC column gives; its
 slack is the ECO stage's extraction of it, before the first pass's repair.
 T27e is T27's first ECO pass, routed with no violation; its slack is the
-second pass's extraction of it, before any step of that pass.
+second pass's extraction of it, before any step of that pass. T27t is
+the timing checks of the sign-off command alone on T27's final database
+(``--only timing``), over every mode and corner.
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led

@@ -26,11 +26,15 @@ stage of one round (T27d) read -137.2 ps and -52.0 ps on its own extraction,
 and the ECO stage's first pass routed clean and read -20.5 ps setup and
 -25.6 ps hold on its own extraction (T27e). The second pass's clock balance
 and repair ended at +2.2 ps setup and -52.5 ps hold on one scan-input path,
-and its detailed route was running when this session landed. The top's
-latest full sign-off run is still T22s, on 07fa706, whose RTL and
-constraints precede these repairs (runs/signoff.rst, section 7): it missed
-setup by 76.1 ps, 44 slews and one clock pin's slew, and the skew script
-read 146.4 ps.
+and routed clean. The timing checks of the sign-off command alone on the
+final database (T27t) read setup met in every mode and corner (+1.0 ps), the
+clock pin slew met (20.9 ps), hold -21.6 ps at FF on two endpoints of one
+scan- input path (scan_in[3] to the first flop of chain 3, a clk_axi
+register, which carries the pin offset) and 13 slews over 320 ps; DRC, LVS,
+IR and the function checks were not run on T27. The top's latest full
+sign-off run is still T22s, on 07fa706, whose RTL and constraints precede
+these repairs (runs/signoff.rst, section 7): it missed setup by 76.1 ps, 44
+slews and one clock pin's slew, and the skew script read 146.4 ps.
 
 ![Routed partition lu_part, run S4](runs/lu_part_routed.png)
 
@@ -48,15 +52,15 @@ taken on by the flow of 3ef2d16.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps (S11); taupe_lu -76.1 ps in func and capture on 9 endpoints, shift met (missed); flat -76.2 ps | S11 e86a999; T22 07fa706, sign-off run and scripts/flat_timing.sh |
-| Hold at SS and FF in every mode | lu_part +7.4 ps (S11); taupe_lu met at SS, TT and FF in every mode (met); flat +3.2 ps at SS, -3.2 ps at FF on 3 scan-input paths (missed) | S11; T22 |
-| Slew, capacitance, fanout | lu_part pass; taupe_lu 44 slew misses at SS, worst 431.5 ps against 320 ps (missed); clock slew 60.71 ps at one register pin at TT against 60 ps (missed) | S10; T22 |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps (S11); taupe_lu +1.0 ps in every mode and corner (met); flat on T22 -76.2 ps | S11 e86a999; T27t 0a90237 (timing checks alone); scripts/flat_timing.sh on T22 |
+| Hold at SS and FF in every mode | lu_part +7.4 ps (S11); taupe_lu -21.6 ps at FF in func and capture on 2 endpoints, scan_in[3] to u_axi.write_strobe[1]/SI (missed); flat on T22 -3.2 ps at FF | S11; T27t |
+| Slew, capacitance, fanout | lu_part pass; taupe_lu 13 slew misses, worst 381.6 ps against 320 ps (missed); clock pin slew 20.9 ps at TT against 60 ps (met) | S11; T27t |
 | Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S11; T22 with S9 |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
 | DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass (DRC on 58 of 288 windows); taupe_lu routing, LVS and DRC pass (DRC on 395 of 1,972 windows) | S11; T22 |
 | Skew at most 100 ps in func and each shift phase | flat: clk 146.4 ps at SS and 138.4 ps at FF, clk_shift0 137.4 ps and 104.0 ps (missed), clk_shift1 to clk_shift3 40.5 ps (met); tree stage of T21: 89.1, 108.4 and 112.4 ps | scripts/clock_skew.sh on T22; runs/clock_trees.rst, sections 6 and 7 |
-| Scan-enable switches bounded to every scan flop (tester waits: 3 ns after scan_en rises, 2 ns of clk low after the select falls) | lu_part scan_en to its 6,422 scan enables in capture at SS: setup +1,105.1 ps, hold +106.3 ps; taupe_lu not yet measured on a routed layout (T27's global route, SS, estimated wires: the select to every scan enable +410.0 ps of 1.875 ns at u_part3/scan_en, +960.1 ps towards clk_axi registers; scan_en within its 3 ns by +1,699.8 ps) | probe on S11's final database; T27 |
-| clk to s_axi_aclk pin offset of 100 ps either way | carried as inter-clock uncertainty in func, capture and the flow; not yet measured on a routed top (T27's global route in func at SS: clk to clk_axi setup +23.2 ps, hold +44.0 ps; clk_axi to clk setup +28.5 ps, hold +191.4 ps; the flow's worst hold over SS, TT and FF is -20.8 ps on a scan path into u_axi.write_strobe[1]) | T27 |
+| Scan-enable switches bounded to every scan flop (tester waits: 3 ns after scan_en rises, 2 ns of clk low after the select falls) | lu_part scan_en to its 6,422 scan enables in capture at SS: setup +1,105.1 ps, hold +106.3 ps; taupe_lu at SS: the select to every scan enable +477.2 ps of 1.875 ns (u_part3/scan_en), +988.3 ps towards clk_axi registers, hold +101.5 ps; scan_en within its 3 ns by +1,732.9 ps (met) | probes on the final databases of S11 and T27 with the sign-off's parasitics |
+| clk to s_axi_aclk pin offset of 100 ps either way | carried as inter-clock uncertainty in func, capture and the flow; T27 meets it on every path between the clocks (capture at SS +17.8 ps and +39.7 ps setup) but one hold path from scan_in[3] (-21.6 ps at FF, above) | T27t; probe on T27's final database |
 | Update rate at least 3.2 on the workload | 1.131 (missed); model of the planned lane 1.600 | bench run test=workload at 5694b71; runs/model-rate.rst |
 | Banded matrix rate (reported) | 0.842 | bench run test=banded at 5694b71 |
 | Partition cells, planned 28,000 | 46,071 synthesized | S4 |
@@ -159,38 +163,38 @@ The design is not signed off. Every open check has a row in
 `signoff/pending`, and the main ones are these:
 
 * The top has no sign-off run on the repaired RTL and constraints. T27,
-  the make build of 0a90237 from an empty build folder, reached global route at +7.2 ps setup (TNS 0), -20.8 ps hold on a scan
-  path into a clk_axi register (u_axi.write_strobe[1]/SI) and 1,195
-  overflows (row T27). Its route stage read -137.2 ps setup and -52.0 ps
-  hold on its extraction (row T27d), and the ECO stage's first pass
-  repaired that to +16.6 ps and -28.3 ps. Its detailed route converged to
-  no violation in 8 rounds (58.6 min for the pass), and that route reads
-  -20.5 ps setup and -25.6 ps hold (row T27e). The second pass balanced
-  the clock with 377 delay buffers and repaired to +2.2 ps setup and
-  -52.5 ps hold; its detailed route was running when this session landed.
-  The hold left is one path, scan_in[3] to u_axi.write_strobe[1]/SI, the
-  first flop of chain 3 and a clk_axi register, which carries the 110 ps
-  of the pin offset and which the hold repair gives up on (RSZ-0064); a
-  delay cell by insert_buffer is the next step. If the build folder
-  survives, `make build/taupe_lu/views.stamp` goes on from there, then
-  the sign-off run and the project's scripts.
-  Three earlier starts of the same build were stopped at the tree or
-  global-route stage, each on a fault in the new constraints that its
-  repair log showed (runs/routing.rst, section 16). At 8 threads, beside
-  the CI run and short probes, T27 took 22 min to global route,
-  20.7 min for the route stage and 58.6 min for the ECO stage's first
-  pass. With the second pass at about the same, the finish and a top
-  sign-off run of about 100 min, a build from an empty folder fits in
-  one session only when no stage has to be started again. The
-  latest top sign-off run, T22s on 07fa706, left setup at -76.1 ps on 9
-  endpoints (crossbar credit paths that crossed partitions four times),
-  44 slews (worst 431.5 ps) and one clock pin's slew (60.71 ps against
-  60 ps at TT). The credit logic locked midway in the floorplan
-  (f58cff9), the ECO stage's second pass with its clock balance
-  (a29cbdb, 7d8868e) and the crossing step that moves a blocked net's
-  cells (3ef2d16) aim at these, and none has reached a sign-off run. T26,
-  on the RTL before 5694b71, routed its first ECO pass clean at -22.0 ps
-  setup and +8.5 ps hold (runs/routing.rst, section 15).
+  the make build of 0a90237 from an empty build folder, reached global
+  route at +7.2 ps setup (TNS 0), -20.8 ps hold on a scan path into a
+  clk_axi register (u_axi.write_strobe[1]/SI) and 1,195 overflows (row
+  T27). Its route stage read -137.2 ps setup and -52.0 ps hold on its
+  extraction (row T27d), and the ECO stage's first pass repaired that to
+  +16.6 ps and -28.3 ps. Its detailed route converged to no violation in 8
+  rounds (58.6 min for the pass), and that route reads -20.5 ps setup and
+  -25.6 ps hold (row T27e). The second pass balanced the clock with 377
+  delay buffers, repaired to +2.2 ps setup and -52.5 ps hold, and routed
+  clean in 8 rounds (75.2 min). On the final database the sign-off
+  command's timing checks alone (T27t) meet setup in every mode and corner
+  (+1.0 ps) and the clock pin slew (20.9 ps), and miss hold by 21.6 ps at
+  FF on one path, scan_in[3] to u_axi.write_strobe[1]/SI, the first flop
+  of chain 3 and a clk_axi register, which carries the 110 ps of the pin
+  offset and which the hold repair gives up on (RSZ-0064); a delay cell by
+  insert_buffer, as a scripted ECO on the finished database, is the next
+  step. 13 slews remain over 320 ps (worst 381.6 ps). The full sign-off
+  run (DRC, LVS, IR, the function checks) and the project's scripts on T27
+  are still to be run; `make views` and `make signoff` go on from T27's
+  build folder if it survives. Three earlier starts of the same build were
+  stopped at the tree or global-route stage, each on a fault in the new
+  constraints that its repair log showed (runs/routing.rst, section 16).
+  At 8 threads, beside the CI run and short probes, T27 took 22 min to
+  global route, 20.7 min for the route stage and 58.6 min and 75.2 min for
+  the ECO stage's two passes, and 2.0 min for the finish. With a full top
+  sign-off run of about 100 min, a build from an empty folder fits in one
+  session only when no stage has to be started again. Against T22s, the
+  latest full top sign-off run (07fa706: setup -76.1 ps, 44 slews, a clock
+  pin's slew of 60.71 ps), T27 carries the credit logic locked midway in
+  the floorplan (f58cff9), the ECO stage's second pass with its clock
+  balance (a29cbdb, 7d8868e) and the crossing step that moves a blocked
+  net's cells (3ef2d16).
 * The capture constraints give scan_out four cycles of setup, as the flow
   constraints did. In the two unload cycles that run on clk at 2 ns after
   scan_en rises, the tester must strobe scan_out later than that budget
