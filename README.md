@@ -52,13 +52,13 @@ taken on by the flow of 3ef2d16.
 
 | Target | Measured | Run, commit |
 |---|---|---|
-| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps (S11); taupe_lu +1.0 ps in every mode and corner (met); flat on T22 -76.2 ps | S11 e86a999; T27t 0a90237 (timing checks alone); scripts/flat_timing.sh on T22 |
-| Hold at SS and FF in every mode | lu_part +7.4 ps (S11); taupe_lu -21.6 ps at FF in func and capture on 2 endpoints, scan_in[3] to u_axi.write_strobe[1]/SI (missed); flat on T22 -3.2 ps at FF | S11; T27t |
+| Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps (S11); taupe_lu +1.0 ps in every mode and corner (met); flat -1.8 ps on 2 endpoints from fac_ready (missed) | S11 e86a999; T27t 0a90237 (timing checks alone); scripts/flat_timing.sh on T27 |
+| Hold at SS and FF in every mode | lu_part +7.4 ps (S11); taupe_lu -21.6 ps and -20.2 ps at FF in func and capture, scan_in[3] and scan_in[2] into the clk_axi registers that start chains 3 and 2 (missed); flat -26.1 ps on the same 2 endpoints | S11; T27t; scripts/flat_timing.sh on T27 |
 | Slew, capacitance, fanout | lu_part pass; taupe_lu 13 slew misses, worst 381.6 ps against 320 ps (missed); clock pin slew 20.9 ps at TT against 60 ps (met) | S11; T27t |
-| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S11; T22 with S9 |
+| Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S11; T27 (partial run, layout checks) |
 | Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.16% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S8 and T17 |
-| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass (DRC on 58 of 288 windows); taupe_lu routing, LVS and DRC pass (DRC on 395 of 1,972 windows) | S11; T22 |
-| Skew at most 100 ps in func and each shift phase | flat: clk 146.4 ps at SS and 138.4 ps at FF, clk_shift0 137.4 ps and 104.0 ps (missed), clk_shift1 to clk_shift3 40.5 ps (met); tree stage of T21: 89.1, 108.4 and 112.4 ps | scripts/clock_skew.sh on T22; runs/clock_trees.rst, sections 6 and 7 |
+| DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass (DRC on 58 of 288 windows); taupe_lu routing and LVS pass on T27 (DRC not run on T27; T22 passed it on 395 of 1,972 windows) | S11; T27 (partial run); T22 |
+| Skew at most 100 ps in func and each shift phase | flat: clk 75.5 ps at SS and 83.1 ps at FF, clk_shift0 61.6 ps and 97.9 ps, clk_shift1 to clk_shift3 at most 58.1 ps (met; T22: 146.4 ps) | scripts/clock_skew.sh on T27 |
 | Scan-enable switches bounded to every scan flop (tester waits: 3 ns after scan_en rises, 2 ns of clk low after the select falls) | lu_part scan_en to its 6,422 scan enables in capture at SS: setup +1,105.1 ps, hold +106.3 ps; taupe_lu at SS: the select to every scan enable +477.2 ps of 1.875 ns (u_part3/scan_en), +988.3 ps towards clk_axi registers, hold +101.5 ps; scan_en within its 3 ns by +1,732.9 ps (met) | probes on the final databases of S11 and T27 with the sign-off's parasitics |
 | clk to s_axi_aclk pin offset of 100 ps either way | carried as inter-clock uncertainty in func, capture and the flow; T27 meets it on every path between the clocks (capture at SS +17.8 ps and +39.7 ps setup) but one hold path from scan_in[3] (-21.6 ps at FF, above) | T27t; probe on T27's final database |
 | Update rate at least 3.2 on the workload | 1.131 (missed); model of the planned lane 1.600 | bench run test=workload at 5694b71; runs/model-rate.rst |
