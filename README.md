@@ -209,29 +209,19 @@ The design is not signed off. Every open check has a row in
   project's IR script stands in: it fails only the partition's VSS, 0.77%
   against its 0.75% share at 1.25 times the load (S8, T21r).
 * The partition's views build their input setup checks at a 200 ps
-  transition and give each input that limit, so the flat timing script and
-  the sign-off run agree on setup (-76.2 ps and -76.1 ps on T22). Their
-  hold checks are built at 0 ps. At FF the sign-off run reads +3.3 ps
-  hold on T22 and the flat script -3.2 ps, on a path in the top alone
-  (scan_in[4] to the scan input of u_axi.write_strobe[3]), so that gap is
-  not the views'; its cause has not been found. The derate of the
-  partition's paths is not in the views.
-* The clock skew script reads 146.4 ps in func and 137.4 ps on clk_shift0
-  at SS on T22 (T21r: 141.6 ps and 140.3 ps); the other three shift phases
-  meet 100 ps. The top's registers spanned 85.9 ps at the tree stage;
-  routing moves each clock pin's latency from the tree estimate by -3 to
-  -66 ps across the die (runs/clock_trees.rst, section 7), and the global
-  route's parasitics do not show that spread (they shift every pin by 20
-  to 33 ps, section 8), so the balance has to be made on the extracted
-  parasitics after detailed routing. On T26's route stage the spread lies
-  in the trunk above the leaf buffers (-62.8 to -29.9 ps against the
-  estimate, 5th to 95th percentile), while each leaf stage keeps within
-  3 ps (section 9). The ECO stage's second pass now delays early leaf
-  groups and partition pins on the extracted parasitics (a29cbdb); on
-  T26's clean first-pass route it took the groups' SS means from 840.4 to
-  954.7 ps to 891.6 to 954.7 ps with 900 delay buffers, a prediction that
-  no routed run has yet tested.
-* The update rate is 1.126 against 3.2. The cycle-level model caps the
+  transition and give each input that limit, and their hold checks at
+  0 ps. On T27 the flat timing script reads setup 1.8 ps short on two
+  paths from fac_ready to the factor output registers, in the top alone,
+  where the sign-off run reads +1.0 ps or better, so that gap is not the
+  views'; its cause has not been found. Both read the same two hold
+  misses on the scan inputs.
+* The clock skew script passes on T27 (clk 75.5 ps at SS, 83.1 ps at FF;
+  T22 read 146.4 ps). The ECO stage's second pass delays early leaf groups
+  and partition pins on the extracted parasitics (a29cbdb; 377 buffers on
+  T27, runs/routing.rst, section 16), since routing moves each clock pin's
+  latency from the tree estimate by up to 66 ps (runs/clock_trees.rst,
+  sections 7 to 9).
+* The update rate is 1.131 against 3.2. The cycle-level model caps the
   planned lane at 2.879 because gathers and drains take an issue cycle per
   entry, and two accumulator banks cap it at 2.84 (runs/model-rate.rst).
   Reaching 3.2 needs a change of the plan (more accumulator banks and a
