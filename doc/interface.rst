@@ -380,6 +380,12 @@ in either order. Each domain then behaves as above. The minimum low times are
 specification, Section 11. In test mode the synchronizers are bypassed and
 each domain is in reset exactly while its port is low.
 
+The phase generator and the clock select have no reset, so after power-up
+with test_mode 1 they can keep the clocks on the shift phases for up to 8 clk
+cycles. rst_n must then stay low for at least 12 clk cycles and
+s_axi_aresetn for at least 8 clk_axi cycles from the first clk edge, and the
+entry times of Sections 7.1 and 7.2 count from the ninth clk edge.
+
 8. Errors
 =========
 

@@ -499,6 +499,18 @@ front end, three clk_axi cycles are six clk cycles. The core finishes any
 access within four clk cycles of its request and drops the acknowledge in one
 more, so the handshake pair is idle before the front end leaves reset.
 
+The phase generator and the clock select (Section 12) are cleared by
+test_mode low and have no reset, so a power-up with test_mode 1 starts them
+in a random state. The scan_en synchronizer can then read 1 up to the second
+clk edge, and the generator starts a shift period there when its count is 0.
+clk_shift0 is high from that edge for three cycles, and each later phase
+follows one cycle after the one before, so clk_shift3 falls at the eighth
+edge. The select falls at the next falling edge of clk, and the functional
+clocks reach the registers from the ninth edge. Until then the registered
+resets see only shift pulses, so the four cycles above count from the ninth
+edge. This gives the test-mode lengths of the interface specification,
+Section 7.3. With test_mode 0 the select is held low from power-up.
+
 The core enters reset at most 3 clk edges after rst_n falls and leaves it 3 to
 4 edges after rst_n rises. The macro contents are kept through either reset.
 The effect of each reset on the ports is given in the interface
