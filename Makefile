@@ -219,6 +219,7 @@ ci-place: $(BUILD)/lu_part/floorplan.stamp
 
 .PHONY: clean
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) ci)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) ci eco)
 
 include mk/project.mk
+include mk/eco.mk

@@ -247,8 +247,10 @@ give the inversion at each flop and at scan_out.
 4. Hand-off views
 =================
 
-``make views`` collects the views of each level in ``build/taupe_lu/views/``
-and ``build/lu_part/views/`` with ``flow/lib/views.sh``. It refuses a level
+The top is handed off after its functional ECO (README, section Outlines
+and freeze). ``make eco`` collects its views in
+``build/eco/taupe_lu/views/``, and ``make views`` those of the partition in
+``build/lu_part/views/``, both with ``flow/lib/views.sh``. It refuses a level
 whose abstract was not written from the finished block. The files are listed
 below, with LEVEL standing for taupe_lu or lu_part.
 

@@ -12,6 +12,8 @@ usage() {
     echo "  Reads build/LEVEL/STAGE.odb and .v (default final for both, the top's"
     echo "  stage defaults to the partition's), .spef where it exists, and the"
     echo "  top's bump sites in build/taupe_lu/reports/bumps.txt. Writes build/ir/."
+    echo "  IR_TOP_DIR reads the top from another build folder (build/eco/taupe_lu"
+    echo "  after an ECO)."
     echo "  Environment: THREADS (2), IR_SCALE (1.25, never less),"
     echo "  IR_BUMPS (another bump list, lines NET LAYER X Y in um), IR_KEEP=1 (judge"
     echo "  the copies that the last run took again)."
@@ -97,21 +99,23 @@ else
     fi
     [ -r "$bumps" ] || abort "$bumps not found"
 
+    declare -A from=([lu_part]=build/lu_part [taupe_lu]=${IR_TOP_DIR:-build/taupe_lu})
     for level in lu_part taupe_lu; do
         name=${stage[$level]}
+        folder=${from[$level]}
         for file in "$name.odb" "$name.v"; do
-            [ -r "build/$level/$file" ] || abort "build/$level/$file not found"
+            [ -r "$folder/$file" ] || abort "$folder/$file not found"
         done
-        if [ $(($(stat -c %Y "build/$level/$name.odb") - $(stat -c %Y "build/$level/$name.v"))) -gt 300 ]; then
-            abort "build/$level/$name.v is older than its database"
+        if [ $(($(stat -c %Y "$folder/$name.odb") - $(stat -c %Y "$folder/$name.v"))) -gt 300 ]; then
+            abort "$folder/$name.v is older than its database"
         fi
         rm -rf "$snapshot/$level"
         mkdir -p "$snapshot/$level"
-        cp -p "build/$level/$name.odb" "build/$level/$name.v" "$snapshot/$level/"
-        if [ "$name" = final ] && [ -r "build/$level/final.spef" ]; then
-            cp -p "build/$level/final.spef" "$snapshot/$level/"
+        cp -p "$folder/$name.odb" "$folder/$name.v" "$snapshot/$level/"
+        if [ "$name" = final ] && [ -r "$folder/final.spef" ]; then
+            cp -p "$folder/final.spef" "$snapshot/$level/"
         fi
-        stage_note "$level" "copy of its"
+        stage_note "$level" "copy of $folder's"
     done
     [ -d build/lu_part/abstract ] || abort "build/lu_part/abstract not found"
     cp -rp build/lu_part/abstract "$snapshot/lu_part/abstract"
