@@ -13,7 +13,6 @@ source flow/lib/db.tcl
 
 read_db $::env(START_DB)
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # -----------------------------------------------------------------------------
 # Netlist edit
@@ -121,44 +120,55 @@ set hold_inst [$hold_term getInst]
 set idle_net [$hold_term getNet]
 puts "ECO idle state enters at [$hold_inst getName]/[[$hold_term getMTerm] getName] ([[$hold_inst getMaster] getName]), net [$idle_net getName]; START flop QN net [$start_n getName]"
 
-# The new gate takes a filler's place in the gate's row, as near as one
-# that is wide enough lies, so no other cell moves.
-set master [$db findMaster AND2x2_ASAP7_75t_R]
-lassign [$hold_inst getLocation] hold_x hold_y
-set filler NULL
-set best 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(FILLER|DECAP)} $name]} continue
-    if {[[$inst getMaster] getWidth] < [$master getWidth]} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $hold_x) + abs($y - $hold_y)}]
-    if {$filler eq "NULL" || $distance < $best} {
-        set filler $inst
-        set best $distance
+# Each new cell takes the place of the filler or decap cell nearest to the
+# cell that it serves, so no other cell moves.
+proc place_in_filler {block master near name} {
+    lassign [$near getLocation] near_x near_y
+    set filler NULL
+    set best 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] getWidth] < [$master getWidth]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $near_x) + abs($y - $near_y)}]
+        if {$filler eq "NULL" || $distance < $best} {
+            set filler $inst
+            set best $distance
+        }
     }
+    if {$filler eq "NULL"} {
+        error "eco: no filler cell as wide as [$master getName]"
+    }
+    lassign [$filler getLocation] x y
+    set orient [$filler getOrient]
+    puts "ECO $name takes the place of [$filler getName] ([[$filler getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, [expr {$best / 1000.0}] um from [$near getName]"
+    odb::dbInst_destroy $filler
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
 }
-if {$filler eq "NULL"} {
-    error "eco: no filler cell as wide as [$master getName]"
-}
-lassign [$filler getLocation] x y
-set orient [$filler getOrient]
-puts "ECO [$filler getName] ([[$filler getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, [expr {$best / 1000.0}] um from the gate, gives its place"
-odb::dbInst_destroy $filler
 
-set gate [odb::dbInst_create $block $master eco_ready_hold]
-$gate setOrient $orient
-$gate setLocation $x $y
-$gate setPlacementStatus PLACED
+set db [ord::get_db]
+set gate [place_in_filler $block [$db findMaster AND2x2_ASAP7_75t_R] $hold_inst eco_ready_hold]
 set hold_n [odb::dbNet_create $block eco_ready_hold_n]
 $hold_term disconnect
 $hold_term connect $hold_n
 [$gate findITerm A] connect $idle_net
-[$gate findITerm B] connect $start_n
 [$gate findITerm Y] connect $hold_n
+
+# The START flop's QN is an SDFHx1 output, and the new gate lies about 190
+# um from it, so a buffer beside the flop drives that branch. Without it
+# the gate's input read 467 ps of slew at SS against 320 (E1).
+set buffer [place_in_filler $block [$db findMaster BUFx4f_ASAP7_75t_R] $start_flop eco_start_buffer]
+set start_far [odb::dbNet_create $block eco_start_n]
+[$buffer findITerm A] connect $start_n
+[$buffer findITerm Y] connect $start_far
+[$gate findITerm B] connect $start_far
 
 # The nets to route again, and the edited database
 set file [open $out/eco_nets.txt w]
-puts $file [join [list [$idle_net getName] [$start_n getName] [$hold_n getName]] \n]
+puts $file [join [list [$idle_net getName] [$start_n getName] [$start_far getName] [$hold_n getName]] \n]
 close $file
 write_db $out/edit.odb

@@ -53,6 +53,24 @@ foreach name $changed {
     }
 }
 report_checks -through [get_nets [lindex $changed end]] -path_delay max -corner ss -format full_clock_expanded
+
+# Slew on the changed nets' pins, worst over the corners
+# A changed net keeps its old parasitics from the SPEF, so a long branch
+# belongs on a new net, which takes an estimate.
+set over 0
+foreach name $changed {
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > 320} {
+            puts [format "ECO slew %s on %s: %.1f ps, over 320 ps" [get_full_name $pin] $name $slew]
+            incr over
+        }
+    }
+}
+puts "ECO slew: $over pins of the changed nets over 320 ps"
+if {$over} {
+    error "eco_route: $over pins of the changed nets over their slew limit"
+}
 if {$dry} {
     puts "ECO: ECO_DRY is set, so nothing is routed or saved"
     exit
