@@ -74,6 +74,9 @@ T27d  taupe_lu  route   0a90237     -137.2  -819.6    -52.0    1,195     16,080 
 T27e  taupe_lu  eco1    0a90237     -20.5   -21.6     -25.6    n/a       0       36,409
 T27t  taupe_lu  sign    0a90237     +1.0    0         -21.6    n/a       0       36,409
 T27s  taupe_lu  sign    5eb1911     +0.5    0         +10.5    n/a       0       36,409
+E1    taupe_lu  eco     2cde7be     n/a     n/a       n/a      n/a       0       36,409
+E2    taupe_lu  eco     7a88915     n/a     n/a       n/a      n/a       0       36,409
+E2s   taupe_lu  sign    7a88915     +0.5    0         +10.5    n/a       0       35,863
 ====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
 
 Cells are the synthesized count of the level, buffers and ties included.
@@ -160,6 +163,12 @@ T27s is the full sign-off run on T27p, T27's database after the patch
 stage of 5eb1911, which mends on the ECO stage's route the two scan-input
 hold paths, the 11 slew nets and two fac_ready setup paths and routes
 only the 27 nets that it changes (routing.rst, section 17).
+E1 and E2 are the functional ECO on T27p's final database (eco.rst): E1
+adds one AND2 and routes three nets, E2 adds a buffer beside the START flop
+as well and routes four. Their DRC column is the detailed router's last
+round, and their cells the frozen top's synthesis. E2s is the full
+sign-off run of signoff/taupe_lu_eco.toml on E2, whose cells are the
+patched RTL's synthesis.
 P3 also stands for the partition at T4 and T5, whose RTL did not change after
 df2a7e5. Runs marked early were made on RTL before its first commit, while
 the units were still being written, and are kept for the decisions they led
@@ -178,6 +187,7 @@ The records of the runs are these:
 * routing.rst: the stop at the pattern SRAM, the partition's routes and
   the top's global and detailed routing, its ECO and patch stages, runs T9
   to T14 and T15 to T27p.
+* eco.rst: the top's functional ECO, runs E1, E2 and E2s.
 * signoff.rst: the full sign-off runs of lu_part, S1 to S11, the top's
   full runs T15, T16r, T17r, T22s and T27s, and the top's
   global routing before its floorplan change.

@@ -30,6 +30,7 @@ keep  = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 figure = "cells_moved"
 max    = 0
 
+# The four nets that the ECO changes
 [[goal]]
 figure = "nets_rerouted"
-max    = 3
+max    = 4
