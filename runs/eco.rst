@@ -147,3 +147,22 @@ ir                           VDD 4.2001% (29.4 mV at u_part3), VSS 3.9169%
 
 The ir item, tried again with signoff 1.6d, reads what it read on T27s,
 so its tool row stays (taupe_lu_eco:ir).
+
+The project's scripts on E2, with E2s's netlists and parasitics where they
+read them:
+
+================  ==========================================================
+Script            E2
+================  ==========================================================
+reset_x           pass, 9 of 9 control outputs known
+scan_shift        pass, 161,778 bits with the mode switches
+slvt_share        pass, 0%
+check_floorplan   pass, 16 rules
+clock_skew        pass: clk 75.5 ps at SS and 83.1 ps at FF, clk_shift0
+                  61.5 ps and 98.0 ps
+flat_timing       fail: setup -3.3 ps at SS on scan_in[2] to
+                  u_axi.write_address[7]/SI (-3.8 ps on T27p); hold +7.4 ps
+                  at FF
+ir_both_loads     fail: partition VSS 0.77% against 0.75%; top 1.35% and
+                  1.15% against 2.25%, 2.13% in all against 3%, as on T27p
+================  ==========================================================

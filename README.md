@@ -53,12 +53,12 @@ top's ECO at 7a88915 on T27p's final database, and E2s is the full
 | Target | Measured | Run, commit |
 |---|---|---|
 | Core clock 800 MHz, setup at SS in every mode | lu_part +17.8 ps (S11); taupe_lu +0.5 ps in every mode and corner (met); flat -3.3 ps on 1 endpoint, scan_in[2] to u_axi.write_address[7]/SI, which sign-off reads at +7.4 ps on T27p (missed) | S11 e86a999; E2s 7a88915; scripts/flat_timing.sh on E2 |
-| Hold at SS and FF in every mode | lu_part +7.4 ps (S11); taupe_lu +10.5 ps at FF (met; on T27p the scan-input paths into clk_axi registers read +22.4 ps and +33.5 ps in a probe with T27s's FF parasitics); flat FLATHOLD | S11; E2s; scripts/flat_timing.sh on E2 |
+| Hold at SS and FF in every mode | lu_part +7.4 ps (S11); taupe_lu +10.5 ps at FF (met; on T27p the scan-input paths into clk_axi registers read +22.4 ps and +33.5 ps in a probe with T27s's FF parasitics); flat +7.4 ps at FF (met) | S11; E2s; scripts/flat_timing.sh on E2 |
 | Slew, capacitance, fanout | lu_part pass; taupe_lu pass (worst slew 293.1 ps against 320 ps; E1 had 4 misses on the ECO's first form); clock pin slew 20.9 ps at TT against 60 ps (met) | S11; E2s |
 | Static IR, each level's share at 1.00 times the load | lu_part VDD 0.441%, VSS 0.567% (0.6%); taupe_lu VDD 4.200%, VSS 3.917% at the partitions' supply pins (1.8%; open as a tool item, see Required tools) | S11; E2s |
-| Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); IRTOP | IRRUN |
+| Static IR at 1.25 times both loads, 3% in all | lu_part VDD 0.59%, VSS 0.77% (share 0.75%, missed); taupe_lu 1.35% and 1.15% (share 2.25%); 2.13% in all (met) | scripts/ir_both_loads.sh on the final databases of S11 and E2 |
 | DRC and LVS (ASAP7: no class beyond a stock block's) | lu_part pass (DRC on 58 of 288 windows); taupe_lu pass (DRC on 395 of 1,972 windows, no violation) | S11; E2s |
-| Skew at most 100 ps in func and each shift phase | SKEW | scripts/clock_skew.sh on E2 |
+| Skew at most 100 ps in func and each shift phase | flat: clk 75.5 ps at SS and 83.1 ps at FF, clk_shift0 61.5 ps and 98.0 ps, clk_shift1 to clk_shift3 at most 58.3 ps (met; T22: 146.4 ps) | scripts/clock_skew.sh on E2 |
 | Scan-enable switches bounded to every scan flop (tester waits: 3 ns after scan_en rises, 2 ns of clk low after the select falls) | lu_part scan_en to its 6,422 scan enables in capture at SS: setup +1,105.1 ps, hold +106.3 ps; taupe_lu at SS: the select to every scan enable +477.2 ps of 1.875 ns (u_part3/scan_en), +988.0 ps towards clk_axi registers, hold +101.5 ps; scan_en within its 3 ns by +1,732.9 ps (met) | probes on the final databases of S11 and T27p (before the top's ECO) with the sign-off's parasitics |
 | clk to s_axi_aclk pin offset of 100 ps either way | carried as inter-clock uncertainty in func, capture and the flow; met on every path between the clocks (capture at SS: +7.4 ps on scan_in[2] into u_axi.write_address[7], +136.0 ps on clk to clk_axi registers, +40.4 ps on clk_axi to clk registers; hold at FF +10.5 ps or more) | T27s and E2s; probe on T27p |
 | Update rate at least 3.2 on the workload | 1.131 (missed); model of the planned lane 1.600 | E2s (patched bench); runs/model-rate.rst |
@@ -156,11 +156,11 @@ KLayout, Python 3, GNU patch and the ASAP7 platform of OpenROAD-flow-scripts
 One item of it cannot serve this design and stays open as a `tool:` row in
 `signoff/pending`: the ir check's solver draws each hardened partition's
 current at one node on each of its supply straps, at the partition's
-centre, so the top's drop there (4.2% on T27p, T27s) is that of a point load. The
+centre, so the top's drop there (4.2% on T27p and on E2, T27s and E2s) is that of a point load. The
 project's `scripts/ir_both_loads.sh` stands in for the top: it draws each
 partition's own cell powers at the top's vias into its straps nearest to
 them, and reads the top at 1.35% at 1.25 times the load against the share
-of 2.25% (T27p; T21r alike).
+of 2.25% (E2; T27p and T21r alike).
 
 ## Layout of the repository
 
@@ -226,19 +226,19 @@ The design is not signed off. Every open check has a row in
   path between a clk and a clk_axi register. T27's tree stage inserted
   3,604 hold buffers, within the 2,873 to 4,502 of the builds before it.
 * The ir check reads 4.2% against the top's 1.8% at the partitions'
-  supply pins on T27p (T27s) as on T17 to T22, where its solver draws each
+  supply pins on E2 (E2s) as on T17 to T27p, where its solver draws each
   partition's current at one node a strap (a grid study in
   runs/signoff.rst, section 3.4). It is open as a tool item, and the
   project's IR script stands in: it draws each partition's own cell powers
   at the top's vias into its straps nearest to them, and fails only the
   partition's VSS, 0.77% against its 0.75% share at 1.25 times the load
-  (S11 and T27p, as on S8 and T22).
+  (S11 and E2, as on S8, T22 and T27p).
 * The partition's views build their input setup checks at a 200 ps
   transition and give each input that limit, and their hold checks at
   0 ps. Flat timing, which reads the partitions' own netlists and
-  parasitics, meets hold inside them at +7.4 ps at FF on T27p.
-* The clock skew script passes on T27p (clk 75.3 ps at SS, 83.3 ps at FF;
-  T22 read 146.4 ps), but clk_shift0 reads 98.1 ps at FF, 1.9 ps inside
+  parasitics, meets hold inside them at +7.4 ps at FF on E2.
+* The clock skew script passes on E2 (clk 75.5 ps at SS, 83.1 ps at FF;
+  T22 read 146.4 ps), but clk_shift0 reads 98.0 ps at FF, 2.0 ps inside
   its 100 ps. The ECO stage's second pass delays early leaf groups and
   partition pins on the extracted parasitics (a29cbdb; 377 buffers on T27,
   runs/routing.rst, section 16), since routing moves each clock pin's
@@ -293,8 +293,8 @@ The design is not signed off. Every open check has a row in
   specification's figures remain the project's targets (design review,
   DR-09), and the synthesized sizes are reported against them above.
 
-CI (`.ci/run`) on a clean clone of da51a3b with an empty HOME and the
-system's Python 3 passed, 7 passed and 0 failed, in 22.7 minutes, with
-the top's full sign-off run (8 cores) beside it for its first 13 minutes
-(the commits after da51a3b change only README, runs/ and
-signoff/pending).
+CI (`.ci/run`) on a clean clone of 7a88915 with an empty HOME and the
+system's Python 3 passed, 8 passed and 0 failed, in 26.5 minutes, beside
+the project's IR and flat timing scripts on E2 (the commits after 7a88915
+change only README, runs/, signoff/pending and the ECO's goal in
+signoff/taupe_lu_eco.toml).
