@@ -68,7 +68,7 @@ moves. flow/lib/eco_route.tcl routes the changed nets alone, as the patch
 stage does (runs/routing.rst, section 17), and the top's finish fills,
 extracts and streams.
 
-E1 is the make build of 2cde7be from T27p's final database (8 threads,
+E1 is the make build of 4b7dc48 from T27p's final database (8 threads,
 alone on the machine). Its sign-off run, stopped after the first checks,
 failed electrical on slew: u_regs.start_write's QN, an SDFHx1 output,
 drove the new gate about 190 um away, and read 467.3 ps at SS on

@@ -74,7 +74,7 @@ T27d  taupe_lu  route   0a90237     -137.2  -819.6    -52.0    1,195     16,080 
 T27e  taupe_lu  eco1    0a90237     -20.5   -21.6     -25.6    n/a       0       36,409
 T27t  taupe_lu  sign    0a90237     +1.0    0         -21.6    n/a       0       36,409
 T27s  taupe_lu  sign    5eb1911     +0.5    0         +10.5    n/a       0       36,409
-E1    taupe_lu  eco     2cde7be     n/a     n/a       n/a      n/a       0       36,409
+E1    taupe_lu  eco     4b7dc48     n/a     n/a       n/a      n/a       0       36,409
 E2    taupe_lu  eco     7a88915     n/a     n/a       n/a      n/a       0       36,409
 E2s   taupe_lu  sign    7a88915     +0.5    0         +10.5    n/a       0       35,863
 ====  ========  ======  ==========  ======  ========  =======  ========  ======  ======
